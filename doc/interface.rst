@@ -1,0 +1,298 @@
+Barbertonite-PRACH interface
+============================
+
+This is what the block shows at its ports and registers, enough to verify it from. Number formats
+and the processing behind the reports are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.5 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``ing_tvalid``, ``ing_tdata``, ``ing_tuser``, ``ing_tlast``
+     - in
+     - 1, 32, 16, 1
+     - core
+     - Ingest AXI4-Stream
+   * - ``ing_tready``
+     - out
+     - 1
+     - core
+     - Ingest ready, a register
+   * - ``rpt_tvalid``, ``rpt_tdata``, ``rpt_tlast``
+     - out
+     - 1, 64, 1
+     - core
+     - Report AXI4-Stream
+   * - ``rpt_tready``
+     - in
+     - 1
+     - core
+     - Report ready
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - reg
+     - Register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg
+     - Register acknowledge and read data
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 16
+     - both
+     - Scan enable and chain inputs (low in function mode)
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - Chain outputs
+
+Ingest
+------
+
+A beat is one bin: ``tdata[15:0]`` is I and ``tdata[31:16]`` is Q. ``tuser[3:0]`` is the beam,
+``tuser[7:4]`` the symbol and ``tuser[15:8]`` the occasion number. ``tlast`` marks tone 138 of each
+beam. An occasion is 26,688 beats: symbols 0 to 11, beams 0 to 15 within a symbol, tones 0 to 138
+within a beam.
+
+A beat starts an occasion when its symbol and beam are 0 and it is the first beat after a core
+reset or follows a beat with ``tlast``. Within an occasion a beat is in order when its symbol, beam
+and occasion number are those expected and its ``tlast`` is set exactly on tone 138. After an
+occasion's last beat a new start is expected.
+
+* A beat that breaks the order of an occasion in progress counts one sequence error, and the
+  occasion is abandoned. Its half of the buffer is filled again by the next occasion, and the
+  long-term statistic keeps no trace of it.
+* If that beat is itself a start, it starts the next occasion. Otherwise beats are dropped, without
+  further counts, up to the next start.
+* Beats before the first start after reset, and between a completed occasion and the next start,
+  are dropped without a count.
+
+``ing_tready`` is low while the core is in reset, and while the block cannot start an occasion
+because both halves of the buffer hold occasions not yet processed. Within an occasion it stays
+high.
+
+Reports
+-------
+
+Every report is one 64-bit beat. Each occasion gives its detection reports and then one summary
+report with ``tlast`` set, even when nothing was detected. Occasions are reported in the order in
+which they arrived. Within one occasion the order of detection reports is free.
+
+.. list-table:: Detection report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0
+   * - 62:56
+     - Root index ``r`` (0 to 63)
+   * - 55:48
+     - Window ``v``
+   * - 47:40
+     - Timing advance: the peak's offset in the window
+   * - 39:32
+     - Occasion number
+   * - 31:0
+     - Metric: the peak value
+
+.. list-table:: Summary report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1
+   * - 62:56
+     - 0
+   * - 55:48
+     - Detection reports of the occasion, saturating at 255
+   * - 47:40
+     - Kept count ``K``
+   * - 39:32
+     - Occasion number
+   * - 31:0
+     - Threshold ``T = THR * K``
+
+``rpt_tdata`` and ``rpt_tlast`` hold while ``rpt_tvalid`` is high and ``rpt_tready`` low.
+``rpt_tvalid`` is low while the core is in reset. No report is dropped under backpressure: a
+stalled report stream stops the lanes.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and holds them until ``reg_ack`` rises.
+For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers ``reg_req``, and
+the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+
+Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. A read of an unused
+address returns 0 and a write to it is ignored; both are acknowledged. Bits not listed read as 0.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Field
+     - Reset
+     - Access
+   * - 0x0000
+     - ``CAPABILITY``
+     - 7:0, 15:8
+     - ``lanes``, ``version``
+     - ``LANES``, 1
+     - RO
+   * - 0x0004
+     - ``EXCISION_CONFIG``
+     - 2:0, 6:4, 10:8
+     - ``m``, ``b``, ``stat_shift``
+     - 2, 3, 3
+     - RW
+   * - 0x0008
+     - ``THRESHOLD_INIT``
+     - 27:0
+     - ``M_init``
+     - 0x0100000
+     - RW
+   * - 0x000C
+     - ``ROOT_CONFIG``
+     - 6:0, 15:8
+     - ``root_count``, ``root_base``
+     - 64, 1
+     - RW
+   * - 0x0010
+     - ``DETECTOR_CONFIG``
+     - 3:0
+     - ``window_log``
+     - 8
+     - RW
+   * - 0x0014
+     - ``DETECTOR_THRESHOLD``
+     - 23:0
+     - ``threshold`` (``THR``)
+     - 0x000100
+     - RW
+   * - 0x0020
+     - ``SEQUENCE_ERRORS``
+     - 15:0
+     - Sequence errors, saturating at 0xFFFF
+     - 0
+     - RO, a write clears
+   * - 0x0024
+     - ``OCCASION_COUNT``
+     - 15:0
+     - Summary reports issued, wrapping
+     - 0
+     - RO
+   * - 0x0028
+     - ``LAST_EXCISION``
+     - 7:0, 15:8, 16
+     - Kept count, occasion number and mask slot of the last completed excision pass
+     - 0
+     - RO
+   * - 0x002C
+     - ``LAST_THRESHOLD``
+     - 27:0
+     - Final ``M`` of the last completed excision pass
+     - 0
+     - RO
+   * - 0x0100 to 0x013C
+     - ``MASK``
+     - 27:0
+     - Mask memory: slot ``s`` word ``i`` (0 to 5) at ``0x100 + 0x20*s + 4*i``
+     - 0
+     - RO
+
+Writes clamp to the legal range: ``root_count`` 1 to 64, ``root_base`` 1 to 138 and
+``window_log`` 3 to 8. A write of a value outside the range stores its nearest legal value, and a
+read returns what was stored. A ``MASK`` word of a slot that no excision pass has completed since
+the core reset reads 0, as do words 6 and 7 of each slot.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A configuration write during an occasion
+     - The fields are copied at each occasion's first beat. A write acknowledged before that beat
+       is accepted applies to the occasion; a write that completes in the same core cycle or later
+       applies to the next one. The occasion in progress keeps its copy through excision, the lanes
+       and the detector.
+   * - A read of a live counter or status register
+     - Returns the value of the core cycle in which the read is performed.
+   * - A write to ``SEQUENCE_ERRORS`` in the cycle of a sequence error
+     - The clear wins and that error is not counted.
+   * - A ``MASK`` read while an excision pass writes the same slot
+     - The mask memory serves the excision pass first and the read waits. The order between the
+       read and the pass's writes is free, so a word may be old or new.
+   * - A register access while the core is in reset
+     - It is not acknowledged until the core reset has ended, and is then performed once.
+   * - ``reg_rst_n`` asserted during an access
+     - The access may or may not take effect in the core, and is never acknowledged. After the
+       reset the port takes no request until the core has lowered its acknowledge.
+   * - Backpressure on ``rpt_tready`` across an occasion boundary
+     - The lanes stop when the report FIFO lacks room. Every report of the earlier occasion, and its
+       summary, is sent before any of the next occasion, each with its own kept count and threshold.
+   * - Both halves full
+     - ``ing_tready`` falls at the next occasion's first beat until a half is free. No beat is lost.
+
+Resets
+------
+
+A reset of one domain alone clears that domain. While the core is in reset ``ing_tready`` and
+``rpt_tvalid`` are low, and register requests wait. The long-term statistic, the masks, the
+profiles and every occasion in progress are lost, and the first occasion after the reset writes the
+statistic without blending. While the register port is in reset ``reg_ack`` is low. A core reset
+does not disturb the register port, and a register port reset does not disturb the core.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Three synchronizer stages, two reset tree stages, the clock gates and the output stages
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - Three synchronizer stages, two reset tree stages and the handshake registers
+
+An access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. An ingest beat
+offered in the first ``core_clk`` cycle after ``core_rst_n`` rises is taken once ``ing_tready`` is
+high.
