@@ -23,6 +23,6 @@ package prach_pkg;
   localparam int READER_LATENCY = 4;
 
   // run cycles from tone 0 at the lane input to output position 0 at the lane's profile controls
-  localparam int LANE_LATENCY = 280;
+  localparam int LANE_LATENCY = 275;
 
 endpackage
