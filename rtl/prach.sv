@@ -243,6 +243,7 @@ module prach #(
   logic [3:0]  config_window_log;
   logic [23:0] config_threshold;
   logic        summary_sent;
+  logic [7:0]  excision_occasion;
 
   // sequencer to buffer reader
   logic              frame_start;
@@ -289,8 +290,7 @@ module prach #(
   logic        round_written_half;
   logic        read_frame;
   logic        read_frame_half;
-  logic        read_request;
-  logic        read_request_half;
+  logic [1:0]  half_unreported;
   logic        report_room;
 
   sequencer #(.LANES(LANES)) u_sequencer (
@@ -317,6 +317,7 @@ module prach #(
     .excision_done         (excision_done),
     .excision_slot         (excision_slot),
     .excision_kept         (excision_kept),
+    .excision_occasion     (excision_occasion),
     .report_room           (report_room),
     .lane_run              (lane_run),
     .lane_gate_request     (lane_gate_request),
@@ -332,8 +333,7 @@ module prach #(
     .out_write_half        (out_write_half),
     .out_read              (out_read),
     .out_read_half         (out_read_half),
-    .read_request          (read_request),
-    .read_request_half     (read_request_half),
+    .half_unreported       (half_unreported),
     .read_frame            (read_frame),
     .read_frame_half       (read_frame_half),
     .round_written         (round_written),
@@ -424,8 +424,7 @@ module prach #(
     .round_written_half    (round_written_half),
     .read_frame            (read_frame),
     .read_frame_half       (read_frame_half),
-    .read_request          (read_request),
-    .read_request_half     (read_request_half),
+    .half_unreported       (half_unreported),
     .profile_valid         (profile_valid),
     .profile_word          (profile_word),
     .profile_data          (profile_data),
@@ -485,7 +484,7 @@ module prach #(
     .excision_slot      (excision_slot),
     .excision_kept      (excision_kept),
     .excision_threshold (excision_threshold),
-    .excision_occasion  (fill_occasion),
+    .excision_occasion  (excision_occasion),
     .mask_request       (reg_mask_request),
     .mask_address       (reg_mask_address),
     .mask_done          (reg_mask_done),
