@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "Makefile",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -86,8 +86,9 @@ within a beam.
 
 A beat starts an occasion when its symbol and beam are 0 and it is the first beat after a core
 reset or follows a beat with ``tlast``. Within an occasion a beat is in order when its symbol, beam
-and occasion number are those expected and its ``tlast`` is set exactly on tone 138. After an
-occasion's last beat a new start is expected.
+and occasion number are those expected and its ``tlast`` is set exactly on tone 138. A beat with ``tlast`` on any other tone is
+never in order and never starts an occasion. After an occasion's last beat a new start is
+expected.
 
 * A beat that breaks the order of an occasion in progress counts one sequence error, and the
   occasion is abandoned. Its half of the buffer is filled again by the next occasion, and the

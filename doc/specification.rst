@@ -276,8 +276,10 @@ Drain
 
 When the last round of an occasion has entered the lanes and no complete half waits, the sequencer
 sends one drain frame, which writes nothing and whose output side carries the detector's reads,
-and then empty frames until the drain frame has left the lanes (about 530 cycles in all). A
-complete half that arrives meanwhile starts at the next frame boundary. When the next occasion is
+and then empty frames until the drain frame has left the lanes and the last profile words have
+returned. The sequencer stops only at a frame boundary, so with ``LANE_LATENCY`` of 275 the drain is
+three frames (768 cycles). A complete half that arrives meanwhile starts at the next frame
+boundary. When the next occasion is
 ready in time the lanes run back to back and the last round is read during the next occasion's
 first round.
 
