@@ -1,0 +1,114 @@
+# The project's own checks on the layout flow's outputs. The Makefile includes this file, or
+# it runs alone: make -f checks.mk checks. Flow outputs are named by path only, so that no
+# check starts a flow stage.
+BUILD ?= build/flow
+CHECKS ?= build/checks
+REPORTS ?= build/reports
+ifndef check_layout
+include tools/tools.mk
+endif
+
+NETLIST ?= $(BUILD)/synth.v
+FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+PLACED_DEF ?= $(BUILD)/detail_place.def
+CTS_DEF ?= $(BUILD)/cts.def
+ROUTED_DEF ?= $(BUILD)/final.def
+STAGE_DEFS ?= $(PLACED_DEF) $(CTS_DEF) $(ROUTED_DEF)
+SCAN_DEF ?= $(ROUTED_DEF)
+
+# The clock check reads the final database with its extracted parasitics once the flow has
+# written them, and the database after the clock tree before that.
+FLOW_SPEF := $(wildcard $(BUILD)/final.spef)
+CLOCK_DEF ?= $(if $(FLOW_SPEF),$(ROUTED_DEF),$(CTS_DEF))
+CLOCK_SPEF ?= $(FLOW_SPEF)
+
+# The loop is timed on sign-off's netlist and parasitics after a whole sign-off run, else on
+# the flow's final parasitics, else on the database after the clock tree with estimates.
+SIGNOFF_OUT ?= build/signoff/prach
+SIGNOFF_SPEF := $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
+ifneq ($(SIGNOFF_SPEF),)
+LOOP_DESIGN ?= CHECK_NETLIST=$(SIGNOFF_OUT)/layout/final.v
+LOOP_SPEF ?= CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
+LOOP_INPUT ?= $(SIGNOFF_OUT)/layout/final.v
+else ifneq ($(FLOW_SPEF),)
+LOOP_DESIGN ?= CHECK_DEF=$(ROUTED_DEF)
+LOOP_SPEF ?= CHECK_SPEF_SS=$(FLOW_SPEF) CHECK_SPEF_FF=$(FLOW_SPEF)
+LOOP_INPUT ?= $(ROUTED_DEF)
+else
+LOOP_DESIGN ?= CHECK_DEF=$(CTS_DEF)
+LOOP_SPEF ?=
+LOOP_INPUT ?= $(CTS_DEF)
+endif
+
+.PHONY: checks check-floorplan check-cells check-bands-routed check-clocks loop-timing \
+	scan-shift-sim reset-sim checks-selftest
+
+checks: check-floorplan check-cells check-bands-routed check-clocks loop-timing scan-shift-sim \
+	reset-sim
+
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --netlist $(NETLIST)
+
+check-cells: $(STAGE_DEFS)
+	python3 scripts/check_cells.py --netlist $(NETLIST) $(STAGE_DEFS)
+
+check-bands-routed: $(ROUTED_DEF)
+	python3 scripts/check_bands_routed.py $(ROUTED_DEF)
+
+check-clocks: $(CLOCK_DEF) $(CLOCK_SPEF)
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) scripts/layout_check.sh $(CHECKS)/clocks.log \
+	  $(check_layout) scripts/check_clocks.tcl
+
+loop-timing: $(LOOP_INPUT)
+	$(LOOP_DESIGN) $(LOOP_SPEF) LOOP_REPORT=$(REPORTS)/excision_loop.rpt \
+	  scripts/layout_check.sh $(CHECKS)/loop_timing.log $(check_layout) scripts/loop_timing.tcl
+
+scan-shift-sim: $(SCAN_DEF)
+	CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$(CHECKS)/scan/netlist.v scripts/layout_check.sh \
+	  $(CHECKS)/scan/netlist.log $(check_layout) scripts/write_netlist.tcl
+	python3 scripts/scan_shift_sim.py --def $(SCAN_DEF) --netlist $(CHECKS)/scan/netlist.v \
+	  --out $(CHECKS)/scan --simulate "$(call check_simulate,$(CHECKS)/scan/files.f,scan_shift_tb,1)"
+
+reset-sim:
+	python3 scripts/reset_sim.py --out $(CHECKS)/reset \
+	  --simulate "four_state=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1)" \
+	  --simulate "random_start_1=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1,prach)" \
+	  --simulate "random_start_2=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,2,prach)" \
+	  --simulate "random_start_3=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,3,prach)"
+
+# Each check on its bad input of tests/cases, which it must fail on the named item
+SELFTEST := $(CHECKS)/selftest
+EXPECT_FAILURE := scripts/expect_failure.sh
+
+checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_DEF)
+	scripts/apply_case.sh tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) $(SELFTEST)/rotated_macro.def
+	$(EXPECT_FAILURE) 'FAIL  macro orientation' python3 scripts/check_floorplan.py \
+	  --def $(SELFTEST)/rotated_macro.def --floorplan-def $(FLOORPLAN_DEF) --netlist $(NETLIST)
+	scripts/apply_case.sh tests/cases/floorplan_moved_pin.sed $(PLACED_DEF) $(SELFTEST)/moved_pin.def
+	$(EXPECT_FAILURE) 'FAIL  ingest pins' python3 scripts/check_floorplan.py \
+	  --def $(SELFTEST)/moved_pin.def --floorplan-def $(FLOORPLAN_DEF) --netlist $(NETLIST)
+	scripts/apply_case.sh tests/cases/cells_all_slvt.sed $(PLACED_DEF) $(SELFTEST)/all_slvt.def
+	$(EXPECT_FAILURE) 'FAIL  SLVT share all_slvt.def' python3 scripts/check_cells.py \
+	  --netlist $(NETLIST) $(SELFTEST)/all_slvt.def
+	scripts/apply_case.sh tests/cases/bands_m7_wire.sed $(ROUTED_DEF) $(SELFTEST)/m7_wire.def
+	$(EXPECT_FAILURE) 'FAIL  signal metal on M7 in the bands' python3 scripts/check_bands_routed.py \
+	  $(SELFTEST)/m7_wire.def
+	scripts/apply_case.sh tests/cases/clocks_unhung_macro.sed $(CTS_DEF) $(SELFTEST)/unhung_macro.def
+	$(EXPECT_FAILURE) 'FAIL  every sink has a propagated clock' env CHECK_DEF=$(SELFTEST)/unhung_macro.def \
+	  $(check_layout) scripts/check_clocks.tcl
+	$(EXPECT_FAILURE) 'FAIL  excision_loop setup SS' env CHECK_DEF=$(CTS_DEF) \
+	  CHECK_SDC=tests/cases/loop_tight_uncertainty.sdc LOOP_REPORT=$(SELFTEST)/excision_loop.rpt \
+	  $(check_layout) scripts/loop_timing.tcl
+	CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$(SELFTEST)/scan/good.v scripts/layout_check.sh \
+	  $(SELFTEST)/scan/netlist.log $(check_layout) scripts/write_netlist.tcl
+	scripts/apply_case.sh tests/cases/scan_flop_off_enable.sed $(SELFTEST)/scan/good.v $(SELFTEST)/scan/netlist.v
+	$(EXPECT_FAILURE) 'FAIL  scan shift' python3 scripts/scan_shift_sim.py --def $(SCAN_DEF) \
+	  --netlist $(SELFTEST)/scan/netlist.v --out $(SELFTEST)/scan \
+	  --simulate "$(call check_simulate,$(SELFTEST)/scan/files.f,scan_shift_tb,1)"
+	@mkdir -p $(SELFTEST)/rtl
+	cp rtl/*.sv $(SELFTEST)/rtl/
+	scripts/apply_case.sh tests/cases/reset_report_valid.sed rtl/report_output.sv $(SELFTEST)/rtl/report_output.sv
+	$(EXPECT_FAILURE) 'FAIL  reset four_state' python3 scripts/reset_sim.py --out $(SELFTEST)/reset \
+	  --rtl $(SELFTEST)/rtl \
+	  --simulate "four_state=$(call check_simulate,$(SELFTEST)/reset/files.f,reset_tb,1)"

@@ -1,0 +1,166 @@
+Barbertonite-PRACH checks of our own
+====================================
+
+Sign-off measures most of what the block must meet. A few targets of the specification fall
+outside it, such as the floorplan and scan rules, the SLVT share, the skew over every clock sink
+and the excision loop at both corners. We measure those with short scripts in ``scripts/`` that
+read the layout flow's stage outputs in ``build/flow`` and never start a flow stage themselves.
+Each script prints one ``PASS`` or ``FAIL`` line for every item that it judges, and exits with a
+failure when any item fails. A missing or cut-off input, an unreadable line or a crash fails the
+check too.
+
+The make targets are in ``checks.mk``, and ``make -f checks.mk checks`` runs them all. The
+variables at the top of ``checks.mk`` name each check's inputs by path, so a check can be pointed
+at another stage (for example ``make -f checks.mk check-cells STAGE_DEFS=build/flow/grid.def``).
+The routed checks read ``final.def``, so they fail until the final stage has run, and can be
+pointed at ``detail_route.def`` with ``ROUTED_DEF`` meanwhile.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Judges
+     - Bound and its source
+   * - ``check-floorplan``
+     - placed and floorplan DEF, synthesized netlist, ``flow/settings``
+     - Outline, starting utilization, macro orientation, place and channels, halos and pin
+       reserves, pin edges, routing layers, M7 bands, scan chains
+     - Specification, Floorplan and Clock tree, clock gating and scan (see below)
+   * - ``check-cells``
+     - synthesized netlist, DEF of each stage
+     - Synthesized cells, also as a ratio of the planned 80,000. SLVT share of the cells at
+       each stage
+     - At most 160,000 cells, the sign-off limit ``cells``. SLVT at most 32% (specification,
+       Vt and sizing)
+   * - ``check-bands-routed``
+     - routed DEF
+     - Wires, vias and patches on M7 inside the bands, signal or supply. Signal metal on M8 and
+       M9
+     - None of either (specification, Floorplan)
+   * - ``check-clocks``
+     - DEF after the clock tree, or the final DEF with its parasitics
+     - Insertion delay (min, max, mean) and skew of each clock over every sink, macro clock
+       pins included. Sinks without a propagated clock
+     - ``core_clk`` skew at most 60 ps, derived below. Every sink clocked, every macro clock
+       pin reached
+   * - ``loop-timing``
+     - sign-off's netlist and parasitics, else the flow's final DEF and parasitics, else the
+       DEF after the clock tree with estimated parasitics
+     - Worst setup and hold slack of the ``excision_loop`` path group at SS and FF, written
+       with the worst paths to ``build/reports/excision_loop.rpt``
+     - Slack not negative, and the group matches paths (specification, The excision loop)
+   * - ``scan-shift-sim``
+     - routed DEF, written out as a Verilog netlist
+     - Four-state shift of 2 x (longest chain) + 64 random bits through all 16 chains
+     - Each bit leaves ``scan_out[i]`` exactly the chain's length later, inverted as the chain
+       inverts, and no bit is unknown
+   * - ``reset-sim``
+     - RTL of ``design.json``, ``tests/reset_tb.sv``
+     - Control outputs (``ing_tready``, ``rpt_tvalid``, ``rpt_tlast``, ``reg_ack``) after both
+       resets are held for their minimum length of 8 cycles of their clock, then 400
+       ``reg_clk`` cycles of idle ports. One run from an unknown state and three from random
+       two-state starts
+     - Never X or Z after the reset. ``ing_tready`` and ``rpt_tvalid`` low at the end of the
+       core reset and ``reg_ack`` at the end of the register port reset (interface
+       specification, Resets)
+
+Floorplan items
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bound
+   * - Outline
+     - Width over height of the core and of the die within 1% of 3:2
+   * - Starting utilization
+     - LEF area of the synthesized cells and macros over the core area, 62% within 1 point
+   * - Macros
+     - R0 or MY, inside the core, no overlap. Facing macros, and a macro and the core edge, are
+       flush or at least 8 um apart. Gaps under 0.3 um count as flush, because the flow snaps
+       pin edges onto a 0.144 um grid
+   * - Halos
+     - No row and no cell within the flow's ``macro_halo`` of a macro. In the floorplan, one
+       partial placement blockage before each macro's pin edge, ``pin_reserve_depth`` deep at
+       ``pin_reserve_density``
+   * - Pin edges
+     - ``ing_*`` west, ``rpt_*`` east, ``reg_*``, both clocks, both resets and ``scan_*`` south.
+       ``core_clk`` within 2% of the die width of the middle of the south edge
+   * - Layers
+     - Signal routing and signal pins at most M7, in the settings and in the routed design
+   * - M7 bands
+     - At least four M7 routing blockages, each at most 21 um wide and running from the south
+       to the north edge, together at least a third of the block's width (the die, as the top
+       sees it)
+   * - Scan chains
+     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, lengths within one flop, every scan
+       flop in exactly one chain. Where a chain passes from one clock to the other, a lockup
+       latch on the launching clock. No chain ends on the first stage of a ``sync_bit``
+
+The chains are traced through the netlist of the DEF, through buffers and inverters, and each
+flop's clock is traced back through the tree and the clock gates to its port.
+
+Clock skew bound
+----------------
+
+Sign-off holds each port register within 30 ps of the mean clock arrival. We apply the same
+window to every sink of ``core_clk``, registers and SRAM clock pins alike, so the spread from
+the earliest to the latest sink must stay within 60 ps (9% of the 666.7 ps period). The latency
+is taken at SS without the derates of the constraints, so the figures are those of the tree
+itself. Before routing the parasitics are the flow's placement estimates, so a result close to
+the bound must be confirmed on the final database.
+
+Test cases
+----------
+
+``make checks-selftest`` runs each check on a bad input and passes only if the check fails on
+the expected item. The bad inputs are small edits in ``tests/cases`` that are applied to a copy
+of the flow's output under ``build/checks/selftest``, so they follow the current layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Expected failure
+   * - ``floorplan_rotated_macro.sed``
+     - The mask memory turned to MX
+     - ``macro orientation``
+   * - ``floorplan_moved_pin.sed``
+     - ``ing_tvalid`` moved to the south edge
+     - ``ingest pins``
+   * - ``cells_all_slvt.sed``
+     - Every LVT cell swapped for SLVT
+     - ``SLVT share``
+   * - ``bands_m7_wire.sed``
+     - An M7 wire across the block on a signal net
+     - ``signal metal on M7 in the bands``
+   * - ``clocks_unhung_macro.sed``
+     - The mask memory's clock pin taken off its net
+     - ``every sink has a propagated clock``
+   * - ``loop_tight_uncertainty.sdc``
+     - 400 ps more setup uncertainty on ``core_clk``
+     - ``excision_loop setup SS``
+   * - ``scan_flop_off_enable.sed``
+     - One chain flop's scan enable tied low in the netlist
+     - ``scan shift``
+   * - ``reset_report_valid.sed``
+     - The report valid flag without its reset
+     - ``reset four_state``
+
+Running them
+------------
+
+The simulator and the layout tool are named only in ``tools/tools.mk`` (``check_simulate`` and
+``check_layout``), and every check runs on at most ``CHECK_THREADS`` threads (2). The platform
+ships RVT cell models only, so the scan shift simulation uses copies renamed to the LVT and SLVT
+cells, made under ``build/checks``. The SRAMs are simulated with their models in
+``rtl/models``.
+
+Not judged here: anything that sign-off measures, the register clock's skew (printed only), and
+the timing of the scan chains themselves, which the shift simulation runs without delays.
