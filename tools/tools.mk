@@ -1,0 +1,36 @@
+# How each step's tool is run. The Makefile at the root includes this file and names
+# only the steps below.
+
+# synthesis: RTL and the function-mode constraints to $(1)/synth.v
+synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(LANES) $(THREADS) \
+	> $(1)/synth.log 2>&1
+
+# one layout stage: flow/$(1).tcl reads the previous stage's database and writes its own,
+# with its log in $(2)
+layout_run = FLOW_BUILD=$(BUILD) laypnr -no_init -no_splash -threads $(THREADS) -exit \
+	-log $(BUILD)/$(2).log flow/$(1).tcl > /dev/null
+layout_stage = $(call layout_run,$(1),$(1))
+
+# layout pictures and the GDS merge run on the open tools
+picture = STAGE=$(1) FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash \
+	-exit flow/picture.tcl > $(BUILD)/$(1).picture.log 2>&1
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py
+
+# simulation: sources and a testbench top, run in four states
+simulate = poppy sim
+
+# equivalence: a job file in the form of tools/README.rst
+equivalence = eqcheck --config
+
+# ---------------------------------------------------------------------------------------
+# The project's own checks (checks.mk)
+
+CHECK_THREADS ?= 2
+
+# an OpenROAD Tcl script of scripts/, which takes its arguments from the environment
+check_layout = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# four-state simulation of file list $(1) with top $(2) and seed $(3), kit models without
+# their specify blocks; with $(4) that module starts from random two-state values
+check_simulate = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS)$(if $(4), --two-state=random:$(3) --two-state-module $(4))
