@@ -1,0 +1,67 @@
+# prach, RTL to GDS
+LANES ?= 2
+THREADS ?= 4
+BUILD ?= build/flow
+
+include tools/tools.mk
+
+RTL := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc
+
+.PHONY: synth floorplan place flow cts route finish views picture clean-flow FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/grid.odb
+place: $(BUILD)/detail_place.odb
+flow: place picture
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/detail_route.odb
+finish: $(BUILD)/final.gds
+views: $(BUILD)/views.done
+picture: $(BUILD)/detail_place.png
+
+# A stage runs again only when the hash of its inputs changes, so a touched file or a
+# rebuilt but unchanged netlist does not restart the layout.
+hash_inputs = @mkdir -p $(@D); \
+	{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs: $(RTL) constraints/func.sdc tools/synth.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call synthesize,$(BUILD))
+
+# stage name, previous product, further inputs
+define layout
+$(BUILD)/$(1).inputs: $(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	$$(call layout_stage,$(1))
+endef
+
+S := flow/settings
+$(eval $(call layout,floorplan,$(BUILD)/synth.v,flow/pins.tcl $(S)/floorplan.tcl))
+$(eval $(call layout,grid,$(BUILD)/floorplan.odb,$(S)/floorplan.tcl $(S)/grid.tcl))
+$(eval $(call layout,scan_insert,$(BUILD)/grid.odb))
+$(eval $(call layout,global_place,$(BUILD)/scan_insert.odb,flow/pins.tcl $(S)/floorplan.tcl $(S)/place.tcl))
+$(eval $(call layout,scan_stitch,$(BUILD)/global_place.odb,$(S)/place.tcl))
+$(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
+$(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
+$(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
+$(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
+$(eval $(call layout,final,$(BUILD)/detail_route.odb))
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	$(call picture,$*)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
+	$(merge_gds) $(BUILD)/final.def $@
+
+$(BUILD)/views.done: $(BUILD)/final.odb flow/views.tcl
+	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout_run,views,views_$$corner) || exit 1; done
+	touch $@
+
+clean-flow:
+	rm -rf $(BUILD)

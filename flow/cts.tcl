@@ -1,0 +1,67 @@
+# Clock trees, the constraints on the built tree, and repair at SS and FF
+source flow/load.tcl
+source flow/settings/cts.tcl
+load_stage detail_place {SS FF}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which reaches them well before the
+# registers. Each SRAM clock pin comes off its net until the register tree stands, and is
+# then hung on the leaf net of the nearest register that shared that net.
+set hung {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set registers {}
+    foreach other [[$iterm getNet] getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && [[$other getMTerm] getName] eq "CLK"} {
+        lappend registers [$other getInst]
+      }
+    }
+    if {[llength $registers]} {
+      dict set hung $iterm $registers
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+foreach {iterm registers} $hung {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach register $registers {
+    lassign [$register getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+  $iterm connect [[$nearest findITerm CLK] getNet]
+}
+puts "SRAM clock pins hung on the register tree: [dict size $hung]"
+
+# port delays against the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+report_figures cts
+report_clock_skew > $build/cts.skew.txt
+save_stage cts

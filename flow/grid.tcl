@@ -1,0 +1,145 @@
+# Power grid and the M7 bands
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/grid.tcl
+load_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 bands
+# The bands are spread evenly from m7_band_start to the east edge, as few as make a third
+# of the width within the widest band allowed.
+set band_count [expr {max($m7_band_count_min, int(ceil($core_width / 3.0 / $m7_band_width_max)))}]
+set band_width [expr {ceil($core_width / 3.0 / $band_count / 0.064) * 0.064}]
+set band_zone [expr {(1.0 - $m7_band_start) * $core_width}]
+set band_period [expr {$band_zone / $band_count}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+for {set band 0} {$band < $band_count} {incr band} {
+  set x [expr {$m7_band_start * $core_width + ($band + 1) * $band_period - $band_width}]
+  set x0 [expr {[$core xMin] + round($x * $dbu)}]
+  set x1 [expr {$x0 + round($band_width * $dbu)}]
+  odb::dbObstruction_create $block $m7 $x0 [$die yMin] $x1 [$die yMax]
+  lappend bands [format "%.3f-%.3f" [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+}
+puts "M7 bands ($band_count of [format %.3f $band_width] um): $bands"
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+lassign $m5_strap width spacing pitch
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset 0.3
+lassign $m6_strap width spacing pitch
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset 0.5
+
+# M7 only in the gaps between bands, so that no via stack passes through a band. Each gap
+# holds one VDD and one VSS strap that join M6 to the mesh.
+lassign $m7_strap width spacing
+set gap_centre [expr {$m7_band_start * $core_width + ($band_period - $band_width) / 2.0}]
+set m7_offset [expr {fmod($gap_centre - $width - $spacing / 2.0, $band_period)}]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $band_period \
+  -offset $m7_offset
+
+lassign $mesh_strap width spacing pitch
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset 2.0
+
+# The via pitches keep the cut spacing of the layout rules, which the default arrays break
+# above M6.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids: M5 straps over each macro join its M4 rails to the M6 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+lassign $macro_strap width spacing pitch
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# power metal off the SRAM pin edges
+# The fakeregfile_128x64 has a pin on every third M4 track with its rails 24 nm behind,
+# so the router reaches its pins by jogs on M5 and M6 right in front of them. M5 straps
+# and the M3 to M5 pads of the via stacks there left it hundreds of faults. Within
+# pin_edge_clearance of every SRAM pin edge the straps are cut and the stacks go; the
+# rails there reach the straps on either side.
+set clearance [expr {round($pin_edge_clearance * $dbu)}]
+set zones {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+  } else {
+    lappend zones [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+
+proc in_zone {sbox zone} {
+  lassign $zone x0 y0 x1 y1
+  return [expr {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1}]
+}
+
+set vias 0
+set straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5}} continue
+        foreach zone $zones {
+          if {[in_zone $sbox $zone]} {
+            odb::dbSBox_destroy $sbox
+            incr vias
+            break
+          }
+        }
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      if {[$layer getName] ne "M5"} continue
+      # A strap can pass several zones, so its pieces are cut again until none is left in one.
+      set pending [list $sbox]
+      while {[llength $pending]} {
+        set pending [lassign $pending piece]
+        foreach zone $zones {
+          if {![in_zone $piece $zone]} continue
+          lassign $zone x0 y0 x1 y1
+          lassign [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax] [$piece getWireShapeType]] \
+            left bottom right top shape
+          odb::dbSBox_destroy $piece
+          foreach {from to} [list $bottom $y0 $y1 $top] {
+            if {$to > $from} {
+              lappend pending [odb::dbSBox_create $swire $layer $left $from $right $to $shape]
+            }
+          }
+          incr straps
+          break
+        }
+      }
+    }
+  }
+}
+puts "power metal off SRAM pin edges: $vias vias, $straps straps cut"
+
+save_stage grid

@@ -1,0 +1,33 @@
+# Settings that every layout stage reads. Lengths in um, times in ps.
+
+# platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
+                   fakeregfile_32x46 fakeram_256x64}
+set vts {L SL}
+set site asap7sc7p5t
+
+# design
+set design prach
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist $build/synth.v
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+set scan_chains 16
+
+# cells that repair and the tree may not add
+set dont_use {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# layers
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set route_layers M2-M7
+set clock_route_layers M4-M7
+set clock_wire_layer M5
+
+# repair
+set hold_margin 10
