@@ -332,6 +332,533 @@ and the registers behind it reset synchronously, so every flip-flop except the s
 to a scan flop. Datapath registers have no reset. Every clock gate enable is forced on while its
 part of the reset tree is active.
 
+Floorplan
+---------
+
+The block is a 3:2 rectangle, wider than tall, and the data crosses it from west to east. Bins
+enter on the west edge into a narrow column that holds the ingest unit, the combiner and the
+excision unit. The coherent buffer forms a row along the north edge, the two lanes run east
+through the south half, and the detector sends its reports out of the east edge.
+
+Outline
+~~~~~~~
+
+We size the core from the synthesized netlist at 62% starting utilization, counting the LEF
+area of the standard cells and of the 16 macros. The height is rounded up to whole rows
+(0.27 um) and the width to whole sites (0.054 um) at 1.5 times the height. A margin of 1.08 um,
+four rows, separates the core from the die edge on every side. Run R2 gave the outline below.
+
+.. list-table:: Outline from run R2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, LEF area
+     - 12,202.3 um2
+   * - Macros, LEF area
+     - 12,557.9 um2
+   * - Sum over 0.62
+     - 39,935.8 um2
+   * - Core height, 605 rows
+     - 163.350 um
+   * - Core width, 4,538 sites
+     - 245.052 um
+   * - Core area and starting utilization
+     - 40,029.2 um2, 61.9%
+   * - Die
+     - 247.212 x 165.510 um
+
+The die is 0.4% off 3:2 because of the margin, which the floorplan check accepts up to 1%.
+Repair, the clock tree and the hold buffers then raise the utilization to 66.1% after
+placement and 67.8% after the clock tree (runs R2 and R5).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every fakeram has all its pins on its west edge, so a macro placed MY has them on the east
+edge. The bottom edge of each macro goes onto the
+M4 track pitch (0.048 um) and its pin edge onto the 0.144 um grid that the M3 and M5 tracks
+share, so that wires and vias land on every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Place
+     - Orientation
+   * - ``fakeram_256x128`` (statistics)
+     - 16.72 x 84.0
+     - 1
+     - West end of the north row
+     - MY
+   * - ``fakeram_256x128`` (buffer)
+     - 16.72 x 84.0
+     - 6
+     - North row, one pair for each bank
+     - Half 0 MY, half 1 R0
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 1
+     - Under the statistics memory, at the west edge
+     - MY
+   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``
+     - 8.36 x 33.6, 8.36 x 28.0, 6.08 x 16.8
+     - 2 each
+     - Along the outer edge of each lane strip
+     - R0
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - East column, lane 1 at the south edge and lane 0 above it
+     - R0
+
+The seven ``fakeram_256x128`` are 84 um tall, just over half the core height, so they fit only
+as one row along the north edge. The statistics memory is at the west end, mirrored so that its
+pins face the first channel, next to the combiner. The buffer banks follow in pairs. Half 0 of
+a bank is mirrored and half 1 is not, so the two face a shared channel that holds their port
+registers, and neighbouring pairs stand back to back with no gap. With four channels the row is
+7 x 16.72 + 4 x 12.96 = 168.9 um long, 69% of the core width. That leaves about 76 um in the
+north-east corner for the register port, the register file and the sequencer, above the
+detector. Placement puts the buffer reader at the foot of the row (x 53 to 133 um in run R4),
+and its broadcast runs west along the row to the lane heads. The mask memory is under the statistics memory, mirrored to face the
+excision unit.
+
+Under the row the south half is 79.2 um tall (run R2). Lane 0 takes its north strip and lane 1
+its south strip, mirrored about their shared edge. Each strip runs from the west column (13% of
+the core width) to the east column (the last 9%), 191 um in run R2. The three delay lines of a
+lane stand along the strip's outer edge at 18%, 40% and 58% of the lane's length from its head,
+in the order of the IFFT stages that use them. Lane 1's sit on the south edge. Lane 0's hang
+under the buffer row with a channel of 8.64 um above them where that still clears lane 1's twin
+by a channel. The ``fakeregfile_128x64`` is too tall for that (79.2 - 2 x 33.6 - 8.64 = 3.4 um),
+so lane 0's copy goes flush under the row, moved east of any channel mouth because the port
+registers in the channels need their way out.
+
+Two ``fakeram_256x64`` with a channel between them (2 x 42 + 8.64 = 92.6 um) do not fit under
+the row, so the profile memories stand in the east column beside the detector. Lane 1's is at
+the south edge and lane 0's above it, rising past the south half, which is possible because the
+buffer row ends well to the west.
+
+.. list-table:: Channels, halos and reserves
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - Channel between facing macros or a macro and the core edge
+     - 8.64 um, or flush
+     - Room for the routes to the pins. The floorplan check takes 8 um
+   * - Buffer row channel
+     - 12.96 um
+     - Port registers of two banks and their routes
+   * - Halo around every macro
+     - 1.08 um
+     - No rows, taps or cells at the macro edge
+   * - Pin reserve before each SRAM pin edge
+     - 4.32 um deep at 40% density
+     - Room for the hold buffers that the repair after the clock tree puts at the SRAM inputs,
+       which need about 50 ps of hold. We expect up to 8,000 such buffers. The reserve holds
+       in global placement only and is removed before legalization
+   * - West column and east column
+     - 13% and 9% of the core width
+     - Ingest, combiner and excision, and the detector
+
+Pins
+~~~~
+
+The pins are placed once more after a first global placement without them, so that each goes
+where its logic lies, within the span below. Pins on the west and east edges are on M4 and pins on the
+south edge on M5, at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``ing_*``
+     - West
+     - From the south end of the core up to 2 um below the lowest macro at the west edge
+   * - ``rpt_*``
+     - East
+     - The south half of the core height, beside the detector
+   * - ``core_clk``
+     - South
+     - The middle of the edge
+   * - ``core_rst_n``, ``scan_en``
+     - South
+     - 40% to 60% of the core width
+   * - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
+     - South
+     - 70% to 99% of the core width, under the register port
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - South
+     - Slice ``i`` of 16 equal slices of the core width, under the chain's own flops
+
+Note that the ingest span does not yet work as meant. The statistics and mask memories end up
+slightly east of the core edge (10 to 80 nm) after the pin-edge snapping, so the flow finds no macro at
+the edge and the ingest pins may spread up the whole west edge, beside both memories.
+
+M7 bands
+~~~~~~~~
+
+The chip routes its own buses north to south over the block on M7 and takes a third of the
+block's M7 for them. We give it north-south bands that run the full die height, at least four
+of them and none wider than 21 um. Between two bands a VDD and a VSS strap on M7 join the M6
+straps to the M8 mesh. With one wide band instead, M6 would have to carry the current sideways
+under it, and that drop grows with the square of the band's width. The bands are spread evenly
+over the part of the core east of 46% of its width, each at the east end of its share. That
+keeps them off the lane heads at 13% and off most of the buffer reader, which spans x 53 to
+133 um (run R4), where we expect the worst congestion.
+
+The band width is a third of the core width over four bands, rounded up to the M7 pitch of
+0.064 um, and the count rises above four only if that width passes 21 um.
+
+.. list-table:: M7 bands in run R4 (die coordinates)
+   :header-rows: 1
+
+   * - Band
+     - West edge
+     - Width
+   * - 0
+     - 126.4 um
+     - 20.48 um
+   * - 1
+     - 159.5 um
+     - 20.48 um
+   * - 2
+     - 192.6 um
+     - 20.48 um
+   * - 3
+     - 225.7 um
+     - 20.48 um
+
+The block's M7 is blocked in every band by a routing obstruction from the south to the north
+edge of the die. No signal, strap or via stack of the block passes through it. The abstract
+LEF is written from the routed database and should carry each band as an M7 obstruction, but the
+views have not been built yet, so that is unchecked. Signals never use M8 or M9.
+
+The four bands add up to 81.92 um. That is 33.4% of the core width but 33.1% of the die width
+(247.212 um in run R2), short of a third of the block as the chip sees it by 0.5 um. The
+floorplan check measures against the die and fails on it. Sizing the bands from the die width instead (about 20.6 um each)
+would meet it. This is open.
+
+RTL freeze
+~~~~~~~~~~
+
+The outline is fixed at RTL freeze. Until then the flow sizes it from each new synthesis, and
+at freeze ``core_size`` in the floorplan settings takes the frozen width and height, so that
+later netlists no longer move it. The latest outline in the run records is that of run R2,
+with a core of 245.052 x 163.350 um inside a die of 247.212 x 165.510 um.
+
+Power grid
+----------
+
+VDD and VSS run as followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9,
+which carry no signals. The M9 straps are the block's power pins. M7 holds strap pairs at the
+band period across the core, placed so that inside the band zone they fall in the gaps, and so
+no via stack crosses a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - Followpin rails
+     - 0.018
+     -
+     - One row
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - Pairs at the band period, in the gaps between bands
+     - 0.544
+     - 0.544
+     - The band period, 33.1 in run R4
+   * - M8
+     - Horizontal mesh
+     - 1.6
+     - 1.6
+     - 24.0
+   * - M9
+     - Vertical mesh and power pins
+     - 1.6
+     - 1.6
+     - 24.0
+   * - M5 over macros
+     - Joins the macro's M4 rails to M6
+     - 0.12
+     - 0.072
+     - 2.7
+
+The macro straps at 2.7 um put at least two pairs over the narrowest macro (6.08 um). Vias join
+every pair of adjacent grid layers. Above M6 the cut pitch is set (0.078 um up to M8 and
+0.114 um from M8 to M9), because the default via arrays there break the cut spacing rule.
+
+Within 3.24 um of every SRAM pin edge the M5 straps are cut and the grid vias from M2 up to M6
+are removed, and the rails there reach the straps on either side. The router reaches the pins
+of the register files by short jogs on M5 and M6 just in front of them, and the straps and the
+via pads left it hundreds of spacing faults there.
+
+Static IR drop is judged at SS with the figures below. The SRAM views carry no power, so the
+2 mW for each SRAM is an estimate, and so is every IR figure that rests on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value
+   * - Corner
+     - SS, 0.63 V, 100 C
+   * - Power of each SRAM
+     - 2 mW, 32 mW for the 16
+   * - Supply entry
+     - The chip's bumps on M9 at a 50 um pitch for each rail
+   * - Limit for each rail
+     - 3% of the supply, 18.9 mV
+
+The drops of the block and of the chip above it add, so the 3% for each rail is shared between
+the two levels. The IR drop has not been run yet.
+
+Clock tree, clock gating and scan
+---------------------------------
+
+The ``core_clk`` pin is at the middle of the south edge, and one tree drives every register and
+all 22 macro clock pins (one on each fakeram and a read and a write clock on each register
+file). The tree uses the LVT buffers ``BUFx4`` to ``BUFx16f``, with ``BUFx16f`` at the root,
+clusters of at most 24 sinks and a skew target of 30 ps. The flow sets M5 parasitics for the
+clock wire estimate before routing, and the clock is routed on M4 to M7.
+
+The tree builder gives macro clock pins a shallow tree of their own, which would reach them
+well before the registers. So before the tree is built we take every SRAM clock pin that shares
+its net with registers off that net, and afterwards hang it on the leaf net of the nearest of
+those registers. In run R5 that was 15 pins. The other 7 (the six buffer banks and the
+statistics memory) are alone behind their clock gates, so the tree reaches them through the
+gate.
+
+``reg_clk`` has a small tree of its own near the register port. Port delays are taken against
+the mean arrival of each built tree, so the insertion delay cancels at the ports and only the
+spread of the port registers around the mean counts. Our clock check holds every sink of
+``core_clk``, macro clock pins included, within 60 ps (see Barbertonite-PRACH checks of our own,
+Clock skew bound).
+
+.. list-table:: Clock trees in run R5 (SS, placement parasitics)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Latency
+     - Skew reported by the tree
+   * - ``core_clk``
+     - 15,617
+     - 725
+     - 247 to 262 ps
+     - 14.7 ps
+   * - ``reg_clk``
+     - 94
+     - 16
+     - 108 to 110 ps
+     -
+
+The trunks are not yet routed with double spacing. The flow sets no wider rule for clock nets,
+so they are routed with the default width and spacing.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with its test enable on
+``scan_en``, so every gate is open in shift mode. Every enable is forced on while its part of
+the reset tree is active, because a synchronous reset behind a closed gate would never act.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Stops
+     - Enable
+   * - ``g_lane[l].u_gate``
+     - Lane ``l``
+     - The lane has a root in this round or the previous one, or a drain runs, or lane reset
+   * - ``u_buffer.g_half[h].u_gate``
+     - The three banks of buffer half ``h``
+     - A read or fill of the half, or buffer reset
+   * - ``u_combiner.u_stats_gate``
+     - The statistics memory
+     - A statistics access, or combiner reset
+
+Scan
+~~~~
+
+The RTL carries ``scan_en``, ``scan_in`` and ``scan_out`` with the outputs tied low, and the
+flow builds the chains. After the power grid every ``DFFHQN`` is replaced by the ``SDFH`` of its
+size and Vt (15,682 flops in run R2). Only the six stages of the two reset synchronizers, whose
+flops have an asynchronous set, and the five clock gates stay outside the chains.
+
+After global placement the flops are cut into 16 slices of equal count from west to east, one
+chain to a slice. A chain climbs north through the west half of its slice and comes back south
+through the east half, so it starts and ends near its own pins. The three stages of each
+``sync_bit`` stay together and in order, so no chain ends on a synchronizer's first stage.
+Where a chain holds ``reg_clk`` flops they come first, followed by a lockup latch
+(``DLLx1_ASAP7_75t_L``) clocked like the last of them, and then the ``core_clk`` flops. Run R2
+gave chains of 980 and 981 flops with two lockup latches, in chains 8 and 9.
+
+``scan_en`` drives every scan enable pin and every gate's test enable, and it is buffered by the
+flow's electrical repair like any other high-fanout net. Function-mode timing leaves
+``scan_en`` free in the flow, so that the shift paths also get hold repair at the core clock.
+Shift mode runs both clocks at 100 MHz with 2.0 ns at every port.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The minimum reset lengths of the interface specification (Resets) count one cycle for every
+register stage that the reset passes. We count the synchronizer at its full depth although its
+set is asynchronous, so that the length does not rely on the set acting before the first clock
+edge.
+
+.. list-table:: Minimum length of ``core_rst_n``
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - ``reset_sync``, three stages
+     - 3
+   * - Reset tree, trunk and branch registers
+     - 2
+   * - Clock gate opened by the forced enable
+     - 1
+   * - Output stages (ingest skid buffer and the two-entry report stage)
+     - 2
+   * - Total
+     - 8
+
+``reg_rst_n`` takes the same count, with the handshake registers of the register port in place
+of the gate and output stages.
+
+Vt and sizing
+-------------
+
+LVT is the base library for registers, clock buffers and logic. Synthesis and every repair
+step may also choose SLVT, and they do so only where LVT misses the clock. The SLVT share must
+stay at or below 32% of the cells, and our cell check measures it at every placement. The
+excision loop is the path most likely to need SLVT. The flow does not force it there, and the
+loop has come out as a mix of LVT and SLVT cells with positive slack so far (+46.8 ps after the
+clock tree in run R5). Every multiplier is split into registered partial products so that it
+closes in LVT. RVT is not used. Cells without a scan twin (``DFFHQx4``, ``DFFLQx4``) and the
+fractional drive sizes (``xp`` and ``x1p``) are barred from synthesis, from repair and from the
+clock tree.
+
+.. list-table:: SLVT share
+   :header-rows: 1
+
+   * - Run and stage
+     - SLVT share
+   * - R1, synthesis
+     - 8.5%
+   * - R2, placement
+     - 9.2%
+   * - R4, placement with setup repair
+     - 12.4%
+   * - R5, after the clock tree
+     - 8.8%
+
+Logic in a cycle
+~~~~~~~~~~~~~~~~
+
+We aim every pipeline stage at about 527 ps of logic at nominal SS delay. The figures for the
+scan flop are those of an SS LVT ``SDFHx1`` in the placed timing reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 666.7
+   * - Setup uncertainty
+     - -20
+   * - Setup time of the capturing flop
+     - about -28
+   * - Clock-to-output of the launching flop
+     - about -65
+   * - Left for logic and wire, with the 5% late derate
+     - 552
+   * - Left at nominal delay, 552 / 1.05
+     - 527
+
+At 30 to 40 ps for an SS LVT gate that is about 12 levels, so a 32-bit adder takes a stage of
+its own. The SRAM views are typical only, and their clock-to-output of about 220 ps gets a 10%
+derate, so SRAM read data is registered with little or no logic in front of the register.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay is taken against the mean clock arrival, so the time inside the block is the
+period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - External
+     - Inside
+     - What the inside time holds
+   * - ``ing_*`` inputs
+     - 666.7 ps
+     - 270 ps
+     - 377 ps
+     - Input buffer, wire and the setup of the capture register next to the pin, about
+       350 ps after setup
+   * - ``ing_tready``
+     - 666.7 ps
+     - 270 ps
+     - 377 ps
+     - Clock-to-output of its register and the wire to the pin
+   * - ``rpt_*`` outputs
+     - 666.7 ps
+     - 365 ps
+     - 282 ps
+     - Clock-to-output of the report output stage and the wire to the pin, about 280 ps
+   * - ``rpt_tready``
+     - 666.7 ps
+     - 365 ps
+     - 282 ps
+     - The advance of the two-entry output stage, which acts in the same cycle, so the stage
+       sits next to the east edge and keeps its fanout small
+   * - ``reg_*``
+     - 5.0 ns
+     - 2.0 ns
+     - 2.98 ns
+     - Register next to the pin. The budget is loose
+   * - Every port in shift mode
+     - 10 ns
+     - 2.0 ns
+     - 7.98 ns
+     - Scan pins and the rest
+
+Lane count
+~~~~~~~~~~
+
+The lane count ``LANES`` (1 to 3) is the sizing parameter, and it is set to the value whose
+synthesis comes nearest 80,000 cells. Only ``LANES`` = 2 has been synthesized (81,886 cells in
+run R1). The estimates for one and three lanes are about 51,000 and 107,000 cells. Three lanes
+would also need 22 rounds for 64 roots (90,112 cycles, 3.1% over a third of 262,144), which
+misses the throughput goal. The build uses two lanes.
+
 Unit interfaces
 ---------------
 
