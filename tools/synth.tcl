@@ -44,7 +44,8 @@ read_rtl -top prach -parameter LANES=$lanes $sources
 
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
