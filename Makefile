@@ -51,7 +51,7 @@ $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
 $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
-$(eval $(call layout,final,$(BUILD)/detail_route.odb))
+$(eval $(call layout,final,$(BUILD)/detail_route.odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	$(call picture,$*)
@@ -59,9 +59,13 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	$(merge_gds) $(BUILD)/final.def $@
 
-$(BUILD)/views.done: $(BUILD)/final.odb flow/views.tcl
+$(BUILD)/views.done: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) flow/settings/route.tcl \
+		constraints/shift.sdc
 	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout_run,views,views_$$corner) || exit 1; done
 	touch $@
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include checks.mk
+include ci.mk

@@ -1,5 +1,6 @@
 # Antenna check, fill, the final database, then extraction and sign-off style reports
 source flow/load.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 set ::clock_tree_built 1
 load_stage detail_route {SS FF}
@@ -13,8 +14,23 @@ check_placement -verbose
 
 # The database and DEF go out before extraction, which drops the router's patches.
 save_stage final
+set physical_cells [concat $fill_cells $tap_cell]
+write_verilog -remove_cells $physical_cells $build/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+
+# Timing sees the extracted wires only once they are read back, into each corner.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
 report_stage final
 report_figures final
+
+# netlist for the equivalence check
+# The RTL ties the scan outputs low and the chains drive them here, so this copy goes
+# without them. It is written last because the ports are taken off the open database.
+foreach port [get_ports scan_out*] {
+  odb::dbBTerm_destroy [[ord::get_db_block] findBTerm [get_full_name $port]]
+}
+write_verilog -remove_cells $physical_cells $build/final_functional.v

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -17,9 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 bands
 # The bands are spread evenly from m7_band_start to the east edge, as few as make a third
-# of the width within the widest band allowed.
-set band_count [expr {max($m7_band_count_min, int(ceil($core_width / 3.0 / $m7_band_width_max)))}]
-set band_width [expr {ceil($core_width / 3.0 / $band_count / 0.064) * 0.064}]
+# of the die width within the widest band allowed. The top sees the die, not the core, so
+# the share is taken of the die.
+set band_count [expr {max($m7_band_count_min, int(ceil($die_width / 3.0 / $m7_band_width_max)))}]
+set band_width [expr {ceil($die_width / 3.0 / $band_count / 0.064) * 0.064}]
 set band_zone [expr {(1.0 - $m7_band_start) * $core_width}]
 set band_period [expr {$band_zone / $band_count}]
 set m7 [[ord::get_db_tech] findLayer M7]

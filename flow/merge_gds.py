@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 
 def_file, gds_file = sys.argv[1:3]
-build = os.path.dirname(def_file)
+build = os.path.dirname(os.path.abspath(def_file))
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform, "lef")
 macros = ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64", "fakeregfile_64x64",
@@ -25,9 +25,12 @@ config.lef_files = [os.path.join(lef_dir, name) for name in
                    [os.path.join(build, "lef", m + ".lef") for m in macros]
 # Every cell comes as an empty cell of its name, to be filled from the kit's GDS below.
 config.macro_resolution_mode = 2
+# The DEF is in nm, and the technology file's reader would scale it to a finer unit.
+config.dbu = 0.001
 options.lefdef_config = config
 
 layout = db.Layout()
+layout.dbu = 0.001
 layout.read(def_file, options)
 design = layout.top_cell()
 

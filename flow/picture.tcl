@@ -10,15 +10,10 @@ foreach macro $macro_masters {
 }
 read_def $build/$::env(STAGE).def
 
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
-
+# Cells and macros only: the grid would hide them. Display settings go with save_image,
+# since the controls of the window do not reach an image drawn without it.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -width 1600 [file normalize $build/$::env(STAGE).png]
+  -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file normalize $build/$::env(STAGE).png]

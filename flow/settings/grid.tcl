@@ -9,7 +9,7 @@ set mesh_strap {1.6 1.6 24.0}
 set pin_edge_clearance 3.24
 
 # The top routes its own buses on M7 over a third of the block, in north-south bands that
-# start east of the lane heads and the buffer reader.
-set m7_band_start 0.46
+# start east of the lane heads and the buffer reader (whose cells reach x 144 um).
+set m7_band_start 0.58
 set m7_band_width_max 21.0
 set m7_band_count_min 4

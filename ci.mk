@@ -1,0 +1,38 @@
+# Continuous integration and sign-off targets. The Makefile includes this file.
+
+SIGNOFF_CONFIG := signoff/prach.toml
+CI_CHECKS := lock,design,bench,placement,macros,grid,routing,slack,sdc,constrained,exceptions
+
+.PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks signoff bench
+
+bench:
+	scripts/run_bench.sh
+
+# sources only: the lock, the design description and the bench
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# the layout at full size through detailed routing and the GDS
+ci-flow:
+	$(MAKE) THREADS=8 finish
+
+# constraints and taps on the placed design
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def --out build/signoff-early
+
+# legality, supplies, routing and slack of the routed design; what fails must be pending
+ci-layout: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+
+ci-checks: ci-flow
+	$(MAKE) -f checks.mk check-floorplan check-cells checks-selftest
+
+ci: ci-bench ci-early ci-layout equivalence ci-checks
+
+# everything from a clean build folder, then the whole sign-off and the own checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) THREADS=8 finish views
+	$(MAKE) equivalence
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prach
+	$(MAKE) -f checks.mk checks
