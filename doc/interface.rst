@@ -98,9 +98,10 @@ expected.
 * Beats before the first start after reset, and between a completed occasion and the next start,
   are dropped without a count.
 
-``ing_tready`` is low while the core is in reset, and while the block cannot start an occasion
-because both halves of the buffer hold occasions not yet processed. Within an occasion it stays
-high.
+``ing_tready`` is low while the core is in reset. At an occasion's first beat it may fall while
+both halves of the buffer hold occasions not yet processed, and for up to 8 cycles after the
+previous occasion's last beat, while that occasion's last buffer writes complete. After the first
+beat has been accepted it stays high until the occasion's last beat.
 
 Reports
 -------
