@@ -99,9 +99,11 @@ expected.
   are dropped without a count.
 
 ``ing_tready`` is low while the core is in reset. At an occasion's first beat it may fall while
-both halves of the buffer hold occasions not yet processed, and for up to 8 cycles after the
-previous occasion's last beat, while that occasion's last buffer writes complete. After the first
-beat has been accepted it stays high until the occasion's last beat.
+both halves of the buffer hold occasions not yet processed. When an occasion follows the previous
+one directly, the block also holds the new occasion's first beat until the previous occasion's
+last buffer writes are out, so ``ing_tready`` may fall once, for at most 8 cycles, within the new
+occasion's first 8 beats (the skid buffer has taken the beats before it). Apart from that it stays
+high from an occasion's first beat to its last.
 
 Reports
 -------
