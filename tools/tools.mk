@@ -20,7 +20,18 @@ merge_gds = $(PYTHON_EXE) flow/merge_gds.py
 simulate = poppy sim
 
 # equivalence: a job file in the form of tools/README.rst
-equivalence = eqcheck --config
+
+
+# ---------------------------------------------------------------------------------------
+# Equivalence of a layout netlist with the RTL (tools/equivalence.sh)
+
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S ?= 1200
+
+# netlist $(1), synthesis stages $(2), working folder $(3); with $(4) set, one gate of the
+# netlist copy gets two inputs swapped, and the check must then find the difference
+equivalence_check = tools/equivalence.sh --netlist $(1) --stages $(2) --work $(3) --lanes $(LANES) \
+	--threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_S)$(if $(4), --swap-one-gate) $(RTL)
 
 # ---------------------------------------------------------------------------------------
 # The project's own checks (checks.mk)
