@@ -6,9 +6,10 @@ BUILD ?= build/flow
 include tools/tools.mk
 
 RTL := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place flow cts route finish views picture clean-flow FORCE
+.PHONY: synth floorplan place flow cts route finish views picture equivalence equivalence-selftest \
+	clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
@@ -63,6 +64,16 @@ $(BUILD)/views.done: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) flow/setti
 		constraints/shift.sdc
 	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout_run,views,views_$$corner) || exit 1; done
 	touch $@
+
+# The routed netlist and the synthesis stages are named by path only, so that the check
+# starts no flow stage.
+EQUIVALENCE := build/equivalence
+
+equivalence: $(BUILD)/final.v $(BUILD)/stages/hints.lec
+	$(call equivalence_check,$(BUILD)/final.v,$(BUILD)/stages,$(EQUIVALENCE)/final)
+
+equivalence-selftest: $(BUILD)/final.v $(BUILD)/stages/hints.lec
+	$(call equivalence_check,$(BUILD)/final.v,$(BUILD)/stages,$(EQUIVALENCE)/selftest,swap)
 
 clean-flow:
 	rm -rf $(BUILD)
