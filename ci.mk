@@ -27,7 +27,7 @@ ci-layout: ci-flow
 ci-checks: ci-flow
 	$(MAKE) -f checks.mk check-floorplan check-cells checks-selftest
 
-ci: ci-bench ci-early ci-layout equivalence ci-checks
+ci: ci-bench ci-early ci-layout equivalence equivalence-selftest ci-checks
 
 # everything from a clean build folder, then the whole sign-off and the own checks
 signoff:
