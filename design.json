@@ -74,7 +74,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=detection",
+      "+test=excision",
+      "+test=registers",
+      "+test=malformed",
+      "+test=gaps",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

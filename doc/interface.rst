@@ -98,12 +98,12 @@ expected.
 * Beats before the first start after reset, and between a completed occasion and the next start,
   are dropped without a count.
 
-``ing_tready`` is low while the core is in reset. At an occasion's first beat it may fall while
-both halves of the buffer hold occasions not yet processed. When an occasion follows the previous
-one directly, the block also holds the new occasion's first beat until the previous occasion's
-last buffer writes are out, so ``ing_tready`` may fall once, for at most 8 cycles, within the new
-occasion's first 8 beats (the skid buffer has taken the beats before it). Apart from that it stays
-high from an occasion's first beat to its last.
+``ing_tready`` is low while the core is in reset. The combiner holds an occasion's first beat
+while both halves of the buffer hold occasions not yet processed, and for up to 9 cycles after
+the previous occasion ended or was abandoned, until that occasion's last buffer writes are out.
+The ingest pipeline has taken up to 4 more beats by then, so ``ing_tready`` falls within the
+occasion's first 8 beats, and only there. From the occasion's ninth beat to its last it stays
+high.
 
 Reports
 -------

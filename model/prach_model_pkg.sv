@@ -253,7 +253,6 @@ package prach_model_pkg;
       int symbol = int'(tuser[7:4]);
       int occasion = int'(tuser[15:8]);
       bit start = (symbol == 0) && (beam == 0) && previous_tlast;
-      bit broken = 0;
       previous_tlast = tlast;
 
       if (in_occasion) begin
@@ -264,17 +263,14 @@ package prach_model_pkg;
         end
         sequence_errors++;
         in_occasion = 0;
-        broken = 1;
       end
 
       if (!start) return;
 
-      // A start beat with tlast is out of order at its own tone 0. It counts once and starts
-      // nothing, so that it cannot restart itself.
-      if (tlast) begin
-        if (!broken) sequence_errors++;
+      // A start beat with tlast is out of order at its own tone 0, so it starts nothing. It
+      // counts only where it broke an occasion in progress.
+      if (tlast)
         return;
-      end
 
       snapshot = fields;
       in_occasion = 1;

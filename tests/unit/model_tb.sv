@@ -498,10 +498,9 @@ module model_tb;
     check(model.sequence_errors == expected_errors && model.results.size() == 4
           && model.results[3].occasion == 7, "a start restarts");
 
-    // a start beat that carries tlast
+    // a start beat that carries tlast, between occasions: dropped without a count
     model.push_beat(pattern[0][0][0], user(9, 0, 0), 1);
     send_occasion(model, 9);
-    expected_errors++;
     check(model.sequence_errors == expected_errors && model.results.size() == 5
           && model.results[4].occasion == 9, "start beat with tlast");
 
