@@ -273,7 +273,8 @@ When requests meet
      - The lanes stop when the report FIFO lacks room. Every report of the earlier occasion, and its
        summary, is sent before any of the next occasion, each with its own kept count and threshold.
    * - Both halves full
-     - ``ing_tready`` falls at the next occasion's first beat until a half is free. No beat is lost.
+     - The next occasion's first beat waits until a half is free, and ``ing_tready`` falls within
+       that occasion's first 8 beats (section Ingest). No beat is lost.
 
 Resets
 ------

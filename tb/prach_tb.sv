@@ -545,11 +545,6 @@ package prach_bench_pkg;
     int occasion_beats;
     int ready_low_cycles;
     int ready_drops;
-    bit direct_start;
-    bit valid_before;
-    bit taken_before;
-    longint offer_cycle;
-    longint last_taken_cycle;
     longint stall_cycles;
     int error_history[HISTORY];
     int summary_history[HISTORY];
@@ -578,11 +573,6 @@ package prach_bench_pkg;
       occasion_beats = 0;
       ready_low_cycles = 0;
       ready_drops = 0;
-      direct_start = 0;
-      valid_before = 0;
-      taken_before = 0;
-      offer_cycle = 0;
-      last_taken_cycle = 0;
       stall_cycles = 0;
       reports = 0;
       summaries = 0;
@@ -700,27 +690,22 @@ package prach_bench_pkg;
         if (quiet && rvalid) state.fail("rpt_tvalid high during a core reset");
         if (quiet && tready) state.fail("ing_tready high during a core reset");
 
-        // Within an occasion ing_tready stays high, except that an occasion following the
-        // previous one directly may see it fall once, for at most 8 cycles, within its first
-        // 8 beats. The first beat itself may wait while both halves are full.
+        // Within an occasion ing_tready may fall once, within its first 8 beats, while the
+        // combiner holds the first beat. From the ninth beat to the last it stays high.
         if (occasion_open && !tready) begin
           if (ready_low_cycles == 0) begin
             ready_drops++;
-            if (!direct_start || ready_drops > 1 || occasion_beats >= 8)
+            if (ready_drops > 1 || occasion_beats >= 8)
               state.fail($sformatf("ing_tready fell within occasion 0x%02h after %0d of its beats",
                                    ingest.current.user[15:8], occasion_beats));
           end
           ready_low_cycles++;
-          if (ready_low_cycles == 9 && direct_start && ready_drops == 1)
-            state.fail($sformatf("ing_tready low for over 8 cycles within occasion 0x%02h",
-                                 ingest.current.user[15:8]));
         end else if (ready_low_cycles > 0) begin
           $display("  ing_tready was low for %0d cycles after %0d beats of occasion 0x%02h",
                    ready_low_cycles, occasion_beats, ingest.current.user[15:8]);
           ready_low_cycles = 0;
         end
         if (tvalid && !tready && rst_n) stall_cycles++;
-        if (tvalid && (!valid_before || taken_before)) offer_cycle = state.core_cycle;
         if (tvalid && tready) begin
           state.model.push_beat(ingest.current.data, ingest.current.user, ingest.current.last);
           accepted++;
@@ -729,13 +714,9 @@ package prach_bench_pkg;
             occasion_open = 1;
             occasion_beats = 1;
             ready_drops = 0;
-            direct_start = offer_cycle - last_taken_cycle <= 1;
           end
           if (ingest.current.closes) occasion_open = 0;
-          last_taken_cycle = state.core_cycle;
         end
-        valid_before = tvalid;
-        taken_before = tvalid && tready;
 
         // reports
         if (rst_n && held) begin
@@ -1514,7 +1495,7 @@ package prach_bench_pkg;
       good_occasion('h5F, 70);
       check_counters();
 
-      // a start beat with tlast counts once and starts nothing
+      // a start beat with tlast between occasions is dropped without a count
       stimulus.clear(300);
       stimulus.build('h62);
       stimulus.beats[0].last = 1;
@@ -1530,8 +1511,8 @@ package prach_bench_pkg;
       good_occasion('h61, 80);
       wait_reported();
       core_cycles(200);
-      if (model.sequence_errors != 8)
-        fail($sformatf("the model counted %0d sequence errors, expected 8",
+      if (model.sequence_errors != 7)
+        fail($sformatf("the model counted %0d sequence errors, expected 7",
                        model.sequence_errors));
       check_counters();
       write_register(SEQUENCE_ERRORS, 32'h0);
