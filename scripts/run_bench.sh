@@ -6,7 +6,7 @@
 #
 # The bench runs from the project root, and +period_ns gives the core clock period, as in
 # sign-off. CELLS may name behavioural models of kit cells (the clock gate); by default they
-# are taken from build/tb/*.sv. BENCH_FLAGS adds Verilator options for quicker local builds
+# the clock gate model is tests/models/ICGx2_ASAP7_75t_L.sv. BENCH_FLAGS adds Verilator options for quicker local builds
 # (for example "-CFLAGS -O1 --output-split 5000"); sign-off builds with --binary --timing only.
 set -eu
 
@@ -18,11 +18,7 @@ mkdir -p "$build"
 period_ns=0.666667
 threads=${THREADS:-2}
 flags=${BENCH_FLAGS:-}
-cells=${CELLS:-$(ls $build/*.sv 2>/dev/null || true)}
-if [ -z "$cells" ]; then
-  echo "no clock gate model: put one in $build or set CELLS"
-  exit 1
-fi
+cells=${CELLS:-tests/models/ICGx2_ASAP7_75t_L.sv}
 
 # the runs, one line each, as sign-off takes them from design.json
 runs="+test=workload
