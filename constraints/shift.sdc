@@ -47,3 +47,21 @@ set_input_delay {*}$register -max 2000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# register port to core and back
+# The handshake moves the register fields through the same synchronizers as in function
+# mode, so these paths are bounded like there and carry no hold check. Only the registers'
+# D pins are named, because the scan path through each lockup latch also crosses between
+# the clocks, and it must keep its hold check in this mode.
+set fields_to_core [get_pins {u_reg_file.*/D}]
+set fields_to_register [get_pins {u_reg_port.*/D}]
+set_max_delay 666.667 -ignore_clock_latency -from [get_clocks reg_clk] -to $fields_to_core
+set_max_delay 666.667 -ignore_clock_latency -from [get_clocks core_clk] -to $fields_to_register
+set_false_path -hold -from [get_clocks reg_clk] -to $fields_to_core
+set_false_path -hold -from [get_clocks core_clk] -to $fields_to_register
+
+# resets
+# Both resets assert asynchronously into their reset synchronizers. They keep the port
+# budget above and are bounded by one shift period, without a removal check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -12,6 +12,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# An instance named like a net stops netlist readers, which keep both in one name space.
+set block [ord::get_db_block]
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "instances named like nets: [lrange $clashes 0 9]"
+}
+
 # The database and DEF go out before extraction, which drops the router's patches.
 save_stage final
 set physical_cells [concat $fill_cells $tap_cell]
@@ -20,9 +32,10 @@ write_verilog -remove_cells $physical_cells $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
-# Timing sees the extracted wires only once they are read back, into each corner.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/final.spef
+# Timing sees the extracted wires only once they are read back, into each corner of
+# both modes.
+foreach scene [sta::get_scenes] {
+  read_spef -corner [get_name $scene] $build/final.spef
 }
 report_stage final
 report_figures final

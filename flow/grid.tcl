@@ -79,8 +79,8 @@ pdngen
 # The fakeregfile_128x64 has a pin on every third M4 track with its rails 24 nm behind,
 # so the router reaches its pins by jogs on M5 and M6 right in front of them. M5 straps
 # and the M3 to M5 pads of the via stacks there left it hundreds of faults. Within
-# pin_edge_clearance of every SRAM pin edge the straps are cut and the stacks go; the
-# rails there reach the straps on either side.
+# pin_edge_clearance of every SRAM pin edge the straps are cut and the stacks go whole,
+# their M3 and M4 pads too; the rails there reach the straps on either side.
 set clearance [expr {round($pin_edge_clearance * $dbu)}]
 set zones {}
 foreach inst [$block getInsts] {
@@ -98,32 +98,52 @@ proc in_zone {sbox zone} {
   return [expr {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1}]
 }
 
+proc in_any_zone {sbox} {
+  foreach zone $::zones {
+    if {[in_zone $sbox $zone]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc via_of {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return $via
+}
+
 set vias 0
+set pads 0
 set straps 0
+set cut_pieces {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5}} continue
-        foreach zone $zones {
-          if {[in_zone $sbox $zone]} {
-            odb::dbSBox_destroy $sbox
-            incr vias
-            break
-          }
+        if {[[[via_of $sbox] getBottomLayer] getName] ni {M2 M3 M4 M5}} continue
+        if {[in_any_zone $sbox]} {
+          odb::dbSBox_destroy $sbox
+          incr vias
         }
         continue
       }
       set layer [$sbox getTechLayer]
+      if {[$layer getName] in {M3 M4}} {
+        if {[in_any_zone $sbox]} {
+          odb::dbSBox_destroy $sbox
+          incr pads
+        }
+        continue
+      }
       if {[$layer getName] ne "M5"} continue
       # A strap can pass several zones, so its pieces are cut again until none is left in one.
       set pending [list $sbox]
       while {[llength $pending]} {
         set pending [lassign $pending piece]
+        set cut 0
         foreach zone $zones {
           if {![in_zone $piece $zone]} continue
           lassign $zone x0 y0 x1 y1
@@ -135,13 +155,54 @@ foreach net {VDD VSS} {
               lappend pending [odb::dbSBox_create $swire $layer $left $from $right $to $shape]
             }
           }
+          set cut 1
           incr straps
           break
+        }
+        if {!$cut && $piece ne $sbox} {
+          lappend cut_pieces $piece
         }
       }
     }
   }
 }
-puts "power metal off SRAM pin edges: $vias vias, $straps straps cut"
+
+# Strap pieces that no via reaches any more, such as the stubs left at the ends of a
+# macro, go as well.
+set landing {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [via_of $sbox]
+      if {"M5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      dict lappend landing [expr {([$sbox xMin] + [$sbox xMax]) / 2}] $sbox
+    }
+  }
+}
+set stubs 0
+foreach piece $cut_pieces {
+  set reached 0
+  dict for {x boxes} $landing {
+    if {$x < [$piece xMin] || $x > [$piece xMax]} continue
+    foreach via $boxes {
+      if {[$via yMax] > [$piece yMin] && [$via yMin] < [$piece yMax]} {
+        set reached 1
+        break
+      }
+    }
+    if {$reached} break
+  }
+  if {!$reached} {
+    odb::dbSBox_destroy $piece
+    incr stubs
+  }
+}
+puts "power metal off SRAM pin edges: $vias vias, $pads pads, $straps straps cut, $stubs stubs"
+
+# Every supply shape must still reach the rest of its net.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 save_stage grid

@@ -18,6 +18,7 @@ proc corner_libs {corner} {
 
 # One corner is read plain; several go in as timing corners for repair.
 proc read_libraries {corners} {
+  set ::corners $corners
   if {[llength $corners] == 1} {
     foreach lib [corner_libs $corners] {
       read_liberty $lib
@@ -33,9 +34,22 @@ proc read_libraries {corners} {
 }
 
 # The flow times function mode with scan_en free, so that shift paths get hold repair too.
+# With several corners, shift mode is timed beside it at each corner, since its port
+# delays and clocks differ and hold repair and the reports must cover both modes.
 proc read_constraints {} {
   set ::scan_en_free 1
-  read_sdc $::sdc_func
+  if {[llength $::corners] == 1} {
+    read_sdc $::sdc_func
+  } else {
+    read_sdc -mode func $::sdc_func
+    read_sdc -mode shift $::sdc_shift
+    if {![info exists ::shift_scenes]} {
+      foreach corner $::corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libs $corner]
+        lappend ::shift_scenes shift_$corner
+      }
+    }
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
 }
@@ -57,6 +71,14 @@ proc report_stage {name} {
   report_wns >> $file
   report_worst_slack -max >> $file
   report_worst_slack -min >> $file
+  # worst setup and hold end of each path group, for each mode and corner
+  foreach scene [sta::get_scenes] {
+    set scene [get_name $scene]
+    set header [open $file a]
+    puts $header "\nscene $scene, mode [sta::scene_mode_name [sta::find_scene $scene]]"
+    close $header
+    report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end >> $file
+  }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $file
   report_checks -path_delay max -path_group excision_loop >> $file
   report_design_area >> $file
@@ -96,7 +118,9 @@ proc report_figures {name} {
       core_area_um2 [format %.1f $core_area] \
       utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
       setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-      setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]] {
+      setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+      hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+      hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]] {
     puts $file "$figure $value"
     puts "$name: $figure $value"
   }

@@ -149,12 +149,14 @@ foreach chain $chains {
   foreach item [concat $register $core] {
     if {$lockup && [lindex $item 2] ne "reg_clk"} {
       set last [lindex $register end 3 end]
+      # The latch and its output net get different names, since netlist readers keep
+      # cells and nets in one name space.
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$index]
       $latch setLocation {*}[$last getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block scan_lockup_$index]
+      set previous [odb::dbNet_create $block scan_lockup_${index}_q]
       [$latch findITerm Q] connect $previous
       puts $report "  lockup [$latch getName]"
       set lockup 0
