@@ -36,3 +36,7 @@ signoff:
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prach
 	$(MAKE) -f checks.mk checks
+
+# the chip's bump points on the M9 straps, for the drop analysis
+power-sources: $(BUILD)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/final.def signoff/power_sources.toml

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat prach block
-include = "signoff/prach.limits.toml"
+include = ["signoff/prach.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
