@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# Each SRAM takes the leaf net of its nearest register.
+set leaf_of {}
 foreach {iterm registers} $hung {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
@@ -44,9 +46,43 @@ foreach {iterm registers} $hung {
       set best $distance
     }
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
+  dict lappend leaf_of [[$nearest findITerm CLK] getNet] $iterm
 }
-puts "SRAM clock pins hung on the register tree: [dict size $hung]"
+
+# SRAM leaf buffers
+# An SRAM clock pin loads 25 fF, so two of them on a register leaf net double its load and
+# the register clock slew goes past the limit. Each SRAM gets a buffer of its own beside
+# that leaf buffer, fed from the same net, so that it keeps the latency of its registers.
+set sram_buffers 0
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {leaf iterms} $leaf_of {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    error "SRAM clock leaf [$leaf getName] has no tree buffer as its driver"
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
+
+  set macros {}
+  foreach iterm $iterms {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+  }
+  dict for {macro pins} $macros {
+    set name sram_clock_[incr sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${name}_buffer]
+  }
+}
+puts "SRAM clock pins hung on the register tree: [dict size $hung], behind $sram_buffers SRAM leaf buffers"
 
 # port delays against the mean arrival of the built tree
 set ::clock_tree_built 1
