@@ -547,10 +547,12 @@ would meet it. This is open.
 RTL freeze
 ~~~~~~~~~~
 
-The outline is fixed at RTL freeze. Until then the flow sizes it from each new synthesis, and
-at freeze ``core_size`` in the floorplan settings takes the frozen width and height, so that
-later netlists no longer move it. The latest outline in the run records is that of run R2,
-with a core of 245.052 x 163.350 um inside a die of 247.212 x 165.510 um.
+The RTL was frozen after run R9, once the routed block passed the bench, equivalence and the
+sign-off's timing checks in function mode, and the outline with it. The core is 245.430 x
+163.620 um (4,545 sites by 606 rows), from 12,260.9 um2 of cells and 12,557.9 um2 of macros at
+62% in a 3:2 outline, and the die is 247.590 x 165.780 um with a 1.08 um margin on every side.
+``core_size`` in the floorplan settings holds these figures. From now on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Power grid
 ----------

@@ -2,11 +2,12 @@
 
 # outline
 # The core holds the synthesized cells and the macros at the starting utilization, in a
-# 3:2 outline. core_size stays empty until the outline is frozen, and is then the frozen
-# width and height.
+# 3:2 outline. The outline is frozen at RTL freeze: core_size holds the width and height
+# derived from the netlist of run R9 (12,260.9 um2 of cells and 12,557.9 um2 of macros at
+# 62%), so that later netlists no longer move it.
 set utilization 0.62
 set aspect 1.5
-set core_size {}
+set core_size {245.430 163.620}
 set core_margin 1.08
 
 # macros
