@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the bench run or layout run that covers it. A row stays open until its test exists
-and passes; the status column says which rows are closed and by which run.
+and passes; the status column says which rows are closed and by which run. The bench runs
+named there all passed on the RTL of commit 5a2d1ac, and the layout runs are those of the run
+records.
 
 First review
 ------------
@@ -27,7 +29,7 @@ First review
      - Drain frame plus empty frames until it has left the lanes; an unreported flag on each
        profile half, required by the detector's reads.
      - Bench ``+test=gaps`` (single occasions with idle gaps, 1 root)
-     - open
+     - closed: ``gaps`` passes
    * - DR-2
      - ``rpt_tready`` registered at its pin made the report master act on the previous cycle's
        ready, skipping or repeating reports.
@@ -35,7 +37,7 @@ First review
      - ``rpt_tready`` drives a two-entry output stage directly; the ingest side is a skid buffer
        with a registered ``ing_tready``.
      - Bench ``+test=backpressure``
-     - open
+     - closed: ``backpressure`` passes
    * - DR-3
      - Synchronous resets behind closed clock gates never act, so lane state stays unknown after
        power-up.
@@ -43,7 +45,7 @@ First review
      - Every gate enable is forced on while its part of the reset tree is active; the minimum
        reset length counts the gate.
      - Four-state reset simulation; bench ``+test=resets``
-     - open
+     - closed: reset simulation and ``reset_core`` pass
    * - DR-4
      - Malformed ingest (early or missing TLAST, an occasion cut short) either corrupted later
        symbols or left a half without a mask, and the lanes waited forever.
@@ -51,7 +53,7 @@ First review
      - Start rule, one counted error per break, beats dropped to the next start, the occasion
        written into the same half again; a half is complete only after its excision pass.
      - Bench ``+test=malformed``
-     - open
+     - closed: ``malformed`` passes
    * - DR-5
      - Lanes on roots beyond the root count gave false reports; three lanes miss the throughput
        goal.
@@ -59,7 +61,7 @@ First review
      - A lane whose root index is at or above the root count idles and reports nothing. The
        build uses two lanes.
      - Bench ``+test=detection`` (3 roots); ``+test=workload``
-     - open
+     - closed: ``detection`` and ``workload`` pass
    * - DR-6
      - A frozen pipeline lost data from macros that stay clocked: a mask write replaced read data
        still to be used, and a gated buffer half returned unknown data.
@@ -67,33 +69,33 @@ First review
      - Macro reads consumed by the lanes are captured in the cycle after the read, and the buffer
        halves are gated with the reads.
      - Bench ``+test=backpressure``
-     - open
+     - closed: ``backpressure`` passes
    * - DR-7
      - ``occasion_cycles`` measured between last reports depends on which roots detect.
      - medium
      - Every occasion ends with a summary report carrying TLAST; the figure counts between
        summaries.
      - Bench ``+test=workload``
-     - open
+     - closed: ``workload`` passes
    * - DR-8
      - The excision threshold had no start value; a threshold of 0 excises every tone forever.
      - medium
      - ``M`` loads ``M_init`` before each occasion through a static select in the loop.
      - Bench ``+test=excision`` (all-excised case and recovery); four-state reset simulation
-     - open
+     - closed: ``excision`` and the reset simulation pass
    * - DR-9
      - The lanes did not fit strips that started under the buffer reader.
      - high
      - Lane strips run the full width of the south half; the register port, register file and
        sequencer sit east of the buffer row.
      - First placement (density map) and the floorplan check in CI
-     - open
+     - closed: check-floorplan passes on R11
    * - DR-10
      - The two profile memories cannot stack under the buffer row in one column.
      - medium
      - The profile memories stand in the east column beside the detector.
      - Floorplan check in CI (macro legality and channels)
-     - open
+     - closed: check-floorplan and sign-off ``macros`` pass
    * - DR-11
      - One wide M7 band with no via stacks left the M6 grid carrying current sideways, over the
        IR-drop limit.
@@ -101,25 +103,25 @@ First review
      - At least four bands of at most 21 um with M6-to-M8 via columns between them, away from the
        buffer reader and the lane heads.
      - Sign-off IR drop at SS; congestion map at global route; M7 band check in CI
-     - open
+     - open: see sign-off run S2
    * - DR-12
      - The excision loop does not close in LVT with a barrel shifter inside it.
      - medium
      - The loop is SLVT, and ``M >> b`` is one AND-OR level from a registered one-hot ``b``.
      - Placed timing of ``excision_loop`` at SS and FF; the loop timing report
-     - open
+     - closed: ``excision_loop`` +71.3 ps at SS after extraction (R9); it closes without forcing the loop into SLVT
    * - DR-13
      - SLVT on the multipliers could pass the 32% cap.
      - medium
      - Multipliers are pipelined to close in LVT; SLVT elsewhere only by slack.
      - SLVT share check at every placement
-     - open
+     - closed: SLVT 6.7% (R9)
    * - DR-14
      - The kept count was freed with its mask slot while the detector still needed it.
      - medium
      - Kept count and occasion number travel with each round to the detector.
      - Bench ``+test=backpressure`` (held across an occasion boundary)
-     - open
+     - closed: ``backpressure`` passes
 
 Second review
 -------------
@@ -145,7 +147,7 @@ through the specification and the RTL as they stand.
      - A lane's gate stays open while it has a root in the current round or in the previous round,
        and through a drain.
      - Bench ``+test=detection`` (3 roots on two lanes)
-     - open
+     - closed: ``detection`` passes
    * - R2-2
      - An occasion abandoned in its last beam had already overwritten part of the long-term
        statistic, so the next occasion blended those tones twice.
@@ -153,7 +155,7 @@ through the specification and the RTL as they stand.
      - Two long-term regions. The pass writes the spare one, and the regions swap only when the
        occasion completes in order.
      - Bench ``+test=malformed`` (early TLAST in the last beam)
-     - open
+     - closed: ``malformed`` passes
    * - R2-3
      - The plan did not say which occasion a register write affects, so a root count change in
        sustained traffic could cut an occasion short or make it overrun.
@@ -161,4 +163,4 @@ through the specification and the RTL as they stand.
      - Every field that affects results is copied at an occasion's first beat and travels with it
        through excision, the lanes and the detector.
      - Bench ``+test=registers`` (write during an occasion)
-     - open
+     - closed: ``registers`` passes
