@@ -2,7 +2,8 @@ Layout runs
 ===========
 
 Each row is one run of the flow at full size with ``LANES`` = 2, on 2026-12-23. Times are at SS
-in ps, with placement parasitics up to the clock tree and ideal clocks before it. Every run
+in ps, with placement parasitics up to the clock tree and ideal clocks before it. From R9 on
+WNS, TNS and hold are taken after extraction at the finish stage. The S rows are runs of the sign-off on a copy of a layout. Every run
 here decided something and has a record of its own under its run id, and the cell counts for
 each lane count have a page of their own (Cells for each lane count).
 
@@ -76,5 +77,105 @@ each lane count have a page of their own (Cells for each lane count).
      - 67.8% of the core
      - 92,532
      - SRAM clock pins hung on the register tree, 5,842 hold buffers
+   * - R6
+     - 2026-12-23
+     - Global routing
+     - +20.0
+     - Not recorded
+     - +10.0
+     - 64 tracks on M6, 0 after the fix
+     -
+     - Not recorded
+     - 92,990
+     - M6 and M7 adjustment 0.10 over the lane 1 register file
+   * - R7
+     - 2026-12-23
+     - Detailed routing
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     -
+     - 5
+     - Not recorded
+     - Not recorded
+     - Profile memories 8.64 apart, ``core_clk`` pin 0.024 x 0.084
+   * - R8
+     - 2026-12-23
+     - Detailed routing
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     -
+     - 709 to 835, 0 with the corrected view
+     - Not recorded
+     - Not recorded
+     - Run-time copy of the ``fakeregfile_128x64`` view, rails from 96 nm
+   * - R9
+     - 2026-12-23
+     - Finish, extracted, GDS
+     - +25.6
+     - Not recorded
+     - +5.6 in function mode, -92.3 in shift mode at FF (own check)
+     - 0
+     - 0
+     - 68.0% of the core
+     - 94,453
+     - RTL and outline frozen. Shift mode not closed
+   * - R6b
+     - 2026-12-23
+     - Finish and views
+     - +25.6
+     - 0
+     - +5.6
+     - 1 track, no edge short
+     - 0
+     - 68.0% of the core
+     - 94,453
+     - A separate run after R9. M7 bands sized on the die width, 33.40%
+   * - S1
+     - 2026-12-23
+     - Sign-off, stopped in ``drc`` after 47 min
+     - Met at SS, TT and FF
+     -
+     - -95.1 in shift mode at SS
+     -
+     - No result
+     -
+     -
+     - Failed: rtl, structure, crossings, equiv, power, ir, gatesim, parasitics, bench, coverage, mutants, grid, slack, clocks, sdc, routing, lvs
+   * - R10
+     - 2026-12-23
+     - Finish, extracted, GDS
+     - +27.3
+     - Not recorded
+     - +7.7, both modes
+     - Not recorded
+     - Sign-off routing passes
+     - 68.1% of the core
+     - 94,672
+     - Lockup latch names, whole via stacks cleared, hold repair in both modes
+   * - R11
+     - 2026-12-23
+     - Clock tree to finish
+     - +21.0
+     - 0
+     - +8.0, both modes
+     - 2 tracks, no edge short
+     - 0
+     - 67.9% of the core
+     - 93,134
+     - SRAM clock pins behind a BUFx12 of their own, register clock slew 43.9 at TT
+   * - S2
+     - 2026-12-23
+     - Whole sign-off on the layout of R11
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
+     - see runs/S2.rst
 
-No recorded run has reached global routing, so there is no overflow or DRC figure yet.
+Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
+says otherwise. A blank cell means the stage was not reached or the figure does not apply.

@@ -1,7 +1,7 @@
 S1: first whole sign-off run
 ============================
 
-``signoff run signoff/prach.toml`` on a copy of the layout of run R9 (RTL of 81,957 cells, 0
+``signoff run signoff/prach.toml`` on a copy of the layout of run R6b (the RTL of run R9, 81,957 cells, 0
 router faults, function-mode WNS +25.6 ps after extraction), with ``-j 6``. It was the first time
 the block met the whole sign-off, so we expected it to be dirty, and it was. We stopped it after
 47 minutes in ``drc``: four of its 79 windows had run for over 35 minutes each on a GDS that
