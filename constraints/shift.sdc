@@ -25,7 +25,6 @@ set_case_analysis 1 [get_ports scan_en]
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 5 [get_ports ing_tready]
 set_load 20 [get_ports {rpt_tvalid rpt_tdata[*] rpt_tlast}]
 
 source /opt/signoff/sdc.tcl
