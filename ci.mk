@@ -1,16 +1,16 @@
 # Continuous integration and sign-off targets. The Makefile includes this file.
 
 SIGNOFF_CONFIG := signoff/prach.toml
-CI_CHECKS := lock,design,bench,placement,macros,grid,routing,slack,sdc,constrained,exceptions
+CI_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
 .PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks signoff bench
 
 bench:
 	scripts/run_bench.sh
 
-# sources only: the lock, the design description and the bench
+# sources only: the lock, the design description, the bench, coverage and mutants
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
 # the layout at full size through detailed routing and the GDS
 ci-flow:
