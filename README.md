@@ -9,32 +9,41 @@ clock, about 82,000 synthesized cells and 16 SRAMs.
 
 ![Placed layout](doc/images/prach_layout.png)
 
-The picture shows the placed block (run R10, commit noted under Status): the buffer row along
-the north edge, the two lane strips in the south half with their delay-line macros, the profile
-memories in the east column, and the four M7 bands (shaded) that the chip routes over the block.
+The picture shows the placed block of run R11 (the layout of sign-off run S2): the buffer row
+along the north edge, the two lane strips in the south half with their delay-line macros, the
+profile memories in the east column, and the four M7 bands (shaded) that the chip routes over the
+block.
 
 ## Status
 
-The block is **not signed off**. It has been taken from RTL to a routed, filled GDS, and one
-whole sign-off run has been made on it. Every item that does not pass stands in
-`signoff/pending` with its figure and reason, and the open rows are summarised below. The RTL is
-frozen (see the specification, section Floorplan, RTL freeze).
+The block is **not signed off**. The frozen RTL has been taken to a routed, filled GDS, and the
+whole sign-off run S2 on it passed 26 checks and failed two: the static IR drop, which is 24.7%
+on VDD and 26.8% on VSS against 3%, and one load in the shift constraints, fixed since but not
+yet confirmed by a sign-off run. Both stand in `signoff/pending`. The RTL is frozen (see the
+specification, section Floorplan, RTL freeze). The figures below come from run S2 at commit
+`f85027e` (layout) unless the run column says otherwise; `runs/` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.5 GHz at SS, 5% OCV, 20 ps setup uncertainty | WNS +25.6 ps, TNS 0 (func, flow's extracted timing) | R9, flow final stage |
-| Hold | met at SS and FF, 8 ps uncertainty | func +5.6 ps; shift fails by up to 95 ps (sign-off) | R9; sign-off run S1 |
-| Excision loop (`excision_loop`) | positive slack at SS and FF | +71.3 ps at SS (flow's extracted timing) | R9 |
-| Cells | about 80,000 (ceiling 160,000) | 81,957 synthesized, 94,453 placed with tree and hold buffers | R9 |
-| SLVT share | at most 32% of cells | 6.7% | R9 |
-| Outline | 3:2 from 62% starting utilization | core 245.43 x 163.62 um, 61.8% start, 68.0% final | R9 |
-| M7 | two thirds of tracks; bands for the top | four bands of 20.67 um, 33.4% of the die width | R6 |
-| Router DRC | none | 0 in the flow; 124 M4 spacing markers in sign-off on the kit's register-file view | R9; S1 |
-| Static IR drop | 3% per rail | not measured yet (the power run could not read the netlist in S1) | S1 |
-| Throughput | `occasion_cycles * lanes` at most 264,765 | not measured yet (the bench does not build in sign-off yet) | |
+| Core clock setup | 1.5 GHz at SS, 5% OCV, 20 ps uncertainty | +24.3 ps (func SS), +489.5 ps (shift SS) | S2 |
+| Hold | met at SS and FF, 8 ps uncertainty | +5.0 ps worst (FF, func and shift) | S2 |
+| Excision loop (`excision_loop`) | positive slack at SS and FF | +71.3 ps at SS after extraction | R9, flow's own extraction |
+| Port registers | within 33 ps of the mean clock arrival | 17.0 ps | S2 |
+| Clock-pin slew | at most 60 ps at TT | 27.3 ps | S2 |
+| Cells | about 80,000 (ceiling 160,000) | 81,941 synthesized, 93,134 placed | S2 |
+| SLVT share | at most 32% of cells | 6.4% | R11 |
+| Outline | 3:2 from 62% starting utilization | core 245.43 x 163.62 um, 61.8% at start, 67.9% final | R11 |
+| M7 | bands for the chip's buses over a third of the width | four bands of 20.67 um, 33.4% of the die width | R6b |
+| Router and DRC | no violation | 0 router markers; DRC on 85 of 425 windows clean | S2 |
+| LVS | clean | 104,199 nets, no open or short | S2 |
+| Static IR drop | 3% per rail at SS, 2 mW a SRAM | **24.7% VDD, 26.8% VSS (open)** | S2 |
+| Throughput | `occasion_cycles * lanes` at most 264,765 | 131,072 x 2 = 262,144 | S2 |
+| Power | (no limit) | 161.9 mW on the workload at SS, an estimate | S2 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | S2 |
+| Equivalence | routed netlist equal to the RTL | proved (equivalence checker, 19 s) | R11 |
 
-Sign-off run S1 is `signoff run signoff/prach.toml` on the layout of run R9; its excerpts are in
-`runs/S1.rst`. The flat block has no hierarchy, so flat timing across levels does not apply.
+The flat block has no hierarchy, so flat timing across levels does not apply. Timing through the
+SRAMs rests on the kit's single typical view of each macro and is an estimate, as is the power.
 
 ## Building
 
@@ -59,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/prach.toml --only lock,design,bench`, the flow at full size through
+It runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`, the flow at full size through
 the GDS, `signoff run --early` on the placed DEF, the sign-off's layout and timing checks on the
 routed design, the equivalence check, and the floorplan, cell and self-test checks of our own.
 
