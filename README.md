@@ -27,7 +27,7 @@ specification, section Floorplan, RTL freeze). The figures below come from run S
 |---|---|---|---|
 | Core clock setup | 1.5 GHz at SS, 5% OCV, 20 ps uncertainty | +24.3 ps (func SS), +489.5 ps (shift SS) | S2 |
 | Hold | met at SS and FF, 8 ps uncertainty | +5.0 ps worst (FF, func and shift) | S2 |
-| Excision loop (`excision_loop`) | positive slack at SS and FF | +71.3 ps at SS after extraction | R9, flow's own extraction |
+| Excision loop (`excision_loop`) | positive slack at SS and FF | setup +22.1 ps at SS and +300.2 ps at FF, hold +15.4 ps at FF (`runs/excision_loop_R11.rpt`) | R11, flow's extraction |
 | Port registers | within 33 ps of the mean clock arrival | 17.0 ps | S2 |
 | Clock-pin slew | at most 60 ps at TT | 27.3 ps | S2 |
 | Cells | about 80,000 (ceiling 160,000) | 81,941 synthesized, 93,134 placed | S2 |
