@@ -103,19 +103,19 @@ First review
      - At least four bands of at most 21 um with M6-to-M8 via columns between them, away from the
        buffer reader and the lane heads.
      - Sign-off IR drop at SS; congestion map at global route; M7 band check in CI
-     - open: see sign-off run S2
+     - open: 24.7% and 26.8% drop in sign-off run S2
    * - DR-12
      - The excision loop does not close in LVT with a barrel shifter inside it.
      - medium
      - The loop is SLVT, and ``M >> b`` is one AND-OR level from a registered one-hot ``b``.
      - Placed timing of ``excision_loop`` at SS and FF; the loop timing report
-     - closed: ``excision_loop`` +71.3 ps at SS after extraction (R9); it closes without forcing the loop into SLVT
+     - closed: ``excision_loop`` +22.1 ps at SS and +300.2 ps at FF after extraction (R11); it closes without forcing the loop into SLVT
    * - DR-13
      - SLVT on the multipliers could pass the 32% cap.
      - medium
      - Multipliers are pipelined to close in LVT; SLVT elsewhere only by slack.
      - SLVT share check at every placement
-     - closed: SLVT 6.7% (R9)
+     - closed: SLVT 6.4% of the placed cells (R11)
    * - DR-14
      - The kept count was freed with its mask slot while the detector still needed it.
      - medium
