@@ -42,6 +42,12 @@ specification, section Floorplan, RTL freeze). The figures below come from run S
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass | S2 |
 | Equivalence | routed netlist equal to the RTL | proved (equivalence checker, 19 s) | R11 |
 
+Three things were judged on less than the whole. The kit's view of `fakeregfile_128x64` starts
+its M4 rails 48 nm from the pin edge, where the router cannot reach every third pin, so the layout
+and sign-off use a run-time copy with the rails 96 nm from the edge, as in the kit's other
+register files; the real macro must match that copy. DRC ran on 85 of the die's 425 windows, as
+the sign-off draws them. The rtl check rests 16 of 49,130 compare points on random cycles.
+
 The flat block has no hierarchy, so flat timing across levels does not apply. Timing through the
 SRAMs rests on the kit's single typical view of each macro and is an estimate, as is the power.
 
