@@ -61,4 +61,4 @@ weak path to those macros is still being analysed, so the row stays open in ``si
 
 Mutants: the benches caught their share, with two survivors left in control logic
 (``u_reader.capture_pending`` stuck at 1 and the inverted snapshot condition of ``snapshot_m``);
-both get better tests.
+both still need better tests, and the bench does not reach them yet.
