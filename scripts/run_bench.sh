@@ -5,7 +5,7 @@
 #   scripts/run_bench.sh detection  the runs whose plusargs contain "test=detection"
 #
 # The bench runs from the project root, and +period_ns gives the core clock period, as in
-# sign-off. CELLS may name behavioural models of kit cells (the clock gate); by default they
+# sign-off. CELLS may name behavioural models of kit cells (the clock gate); by default
 # the clock gate model is tests/models/ICGx2_ASAP7_75t_L.sv. BENCH_FLAGS adds Verilator options for quicker local builds
 # (for example "-CFLAGS -O1 --output-split 5000"); sign-off builds with --binary --timing only.
 set -eu

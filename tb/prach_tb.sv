@@ -95,6 +95,12 @@ package prach_bench_pkg;
     int amplitude;
   } interferer_t;
 
+  typedef struct {
+    int tone;
+    int sum_i;
+    int sum_q;
+  } entry_t;
+
   typedef enum int {
     READY_ALWAYS,
     READY_LOW,
@@ -154,6 +160,7 @@ package prach_bench_pkg;
   class scene;
     preamble_t preambles[$];
     interferer_t interferers[$];
+    entry_t entries[$];
     int noise;
     int unsigned state;
     real base_i[BEAMS][TONES];
@@ -173,6 +180,7 @@ package prach_bench_pkg;
     function void clear(int noise_level);
       preambles.delete();
       interferers.delete();
+      entries.delete();
       noise = noise_level;
     endfunction
 
@@ -189,6 +197,23 @@ package prach_bench_pkg;
       interferer.tone = tone;
       interferer.amplitude = amplitude;
       interferers.push_back(interferer);
+    endfunction
+
+    // A fixed coherent entry on every beam, spread evenly over the 12 symbols so that it sums
+    // exactly. It adds to whatever else the scene puts on the tone.
+    function void add_entry(int tone, int sum_i, int sum_q);
+      entry_t entry;
+      entry.tone = tone;
+      entry.sum_i = sum_i;
+      entry.sum_q = sum_q;
+      entries.push_back(entry);
+    endfunction
+
+    static function int share(int total, int symbol);
+      int part = total / SYMBOLS;
+      int rest = total - part * SYMBOLS;
+      if (symbol < (rest < 0 ? -rest : rest)) part += rest < 0 ? -1 : 1;
+      return part;
     endfunction
 
     static function int to_bin(real value);
@@ -240,6 +265,11 @@ package prach_bench_pkg;
                 angle = 2.0 * pi * step / 1024.0;
                 value_i = value_i + interferers[n].amplitude * $cos(angle);
                 value_q = value_q + interferers[n].amplitude * $sin(angle);
+              end
+            foreach (entries[n])
+              if (entries[n].tone == tone) begin
+                value_i = value_i + share(entries[n].sum_i, symbol);
+                value_q = value_q + share(entries[n].sum_q, symbol);
               end
             if (noise > 0) begin
               step = int'(next() % (2 * noise + 1)) - noise;
@@ -448,8 +478,9 @@ package prach_bench_pkg;
             state.fail("reg_ack rose without a request");
           if (!ack && ack_before && drive.req)
             state.fail("reg_ack fell while reg_req was high");
-          if (ack && ack_before && !drive.write && rdata !== rdata_before)
-            state.fail("reg_rdata changed while reg_ack was high");
+          if (rdata !== rdata_before && !(ack && !ack_before))
+            state.fail($sformatf("reg_rdata changed from %h to %h other than as reg_ack rose",
+                                 rdata_before, rdata));
           if (ack && !ack_before && core_reset_age > ACK_CROSSING)
             state.fail($sformatf("reg_ack rose %0d register cycles into a core reset",
                                  core_reset_age));
@@ -945,6 +976,21 @@ package prach_bench_pkg;
       send_staged(0, BEATS);
     endtask
 
+    // An occasion with excision writes that would excise every tone if it took them. They
+    // complete well after its first beat, so they must wait for the next occasion.
+    task send_occasion_with_writes(int number);
+      longint origin = streams.accepted;
+      stimulus.build(number);
+      fork
+        send_staged(0, BEATS);
+        begin
+          while (streams.accepted - origin < 3000) @(posedge bus.core_clk);
+          write_register(EXCISION_CONFIG, 32'h0000_0000);
+          write_register(THRESHOLD_INIT, 32'h0000_0000);
+        end
+      join
+    endtask
+
     function prach_occasion_result newest_result();
       if (model.results.size() <= streams.first_result) return null;
       return model.results[model.results.size() - 1];
@@ -1111,6 +1157,9 @@ package prach_bench_pkg;
 
     // detections over root counts and windows, each occasion alone with the block idle after it
     task run_detection();
+      longint x_re[POINTS];
+      longint x_im[POINTS];
+
       // one root, one window
       configure(1, 25, 8, 3);
       stimulus.clear(300);
@@ -1180,6 +1229,23 @@ package prach_bench_pkg;
       expect_detections(newest_result(), 3);
       wait_reported();
       idle_gap(1500);
+
+      // Rounding ties in the IFFT. Every root gives tone 0 the coefficient (32767, 0), and a
+      // Q sum of 65538 makes its IFFT input exactly 2**24, so each product of the first twiddle
+      // with exponent 0 lies on a rounding tie. Tone 8 puts some points of root 1's profile on
+      // a tie of the output rounding, so that an error of one unit in that multiplier changes
+      // reports.
+      configure(2, 1, 3, 0, 7, 7, 0, 'h0FFFFFFF);
+      stimulus.clear(0);
+      stimulus.add_entry(0, -78000, 65538);
+      stimulus.add_entry(8, -223000, 209000);
+      send_occasion('h28);
+      expect_detections(newest_result(), 64, 64);
+      model.lane_input(0, prach_model::root_sequence(1, 1), x_re, x_im);
+      if (x_im[0] != longint'(1) << 24 || newest_result().kept != TONES)
+        fail("the rounding tie stimulus is off target");
+      wait_reported();
+      idle_gap(1500);
       check_counters();
     endtask
 
@@ -1191,14 +1257,15 @@ package prach_bench_pkg;
       int racing_slot;
       longint origin;
 
-      // first occasion after reset: the statistic is the power sum
+      // First occasion after reset: the statistic is the power sum. This one and occasion 0x34
+      // take writes while they arrive, one in each buffer half.
       configure(1, 40, 8, 2, 2, 3, 3, 'h800);
       stimulus.clear(300);
       stimulus.add_preamble(40, 60, 1000);
       stimulus.add_interferer(10, 12000);
       stimulus.add_interferer(11, 5000);
       stimulus.add_interferer(70, 20000);
-      send_occasion('h31);
+      send_occasion_with_writes('h31);
       result = newest_result();
       results.push_back(result);
       expect_detections(result, 1);
@@ -1253,8 +1320,9 @@ package prach_bench_pkg;
       stimulus.add_preamble(40, 63, 1000);
       stimulus.add_interferer(0, 20000);
       stimulus.add_interferer(69, 4000);
-      send_occasion('h34);
+      send_occasion_with_writes('h34);
       results.push_back(newest_result());
+      if (results[3].kept < 100) fail("the m and b at 7 stimulus is off target");
       fork
         check_excision(results[3]);
       join_none
@@ -1783,11 +1851,15 @@ package prach_bench_pkg;
       ready.mode = READY_BURSTS;
       ready.longest = seed % 2 == 1 ? 40 : 400;
 
-      // more reports than the report buffer holds
+      // More reports than the report buffer holds. Interferers on the odd tones from 31 on are
+      // excised, so a stall there always falls between tones with different mask bits.
       configure(12, 20, 3, 0);
       busy_scene(25, 90);
+      for (int tone = 31; tone < TONES; tone += 2) stimulus.add_interferer(tone, 15000);
       send_occasion('h91);
       expect_detections(newest_result(), 300);
+      if (newest_result().kept != 31 + (TONES - 31) / 2)
+        fail("the interferers of occasion 0x91 are not all excised");
 
       // The stream stops a while into the first occasion's processing and stays stopped
       // through the next occasion's excision pass, so its masks are written and read while
