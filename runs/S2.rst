@@ -60,5 +60,7 @@ about 4 W/mm2 over the core, far more than the 1.6 W/mm2 that the grid plan assu
 weak path to those macros is still being analysed, so the row stays open in ``signoff/pending``.
 
 Mutants: the benches caught their share, with two survivors left in control logic
-(``u_reader.capture_pending`` stuck at 1 and the inverted snapshot condition of ``snapshot_m``);
-both still need better tests, and the bench does not reach them yet.
+(``u_reader.capture_pending`` stuck at 1 and the inverted snapshot condition of ``snapshot_m``).
+The bench has since gained tests for the second and for three earlier survivors, and a later
+mutant run (not a whole sign-off) caught 30 of 30 and 19 of 20 in control logic. The capture flag
+stays a survivor, since no input shows it (tb/README.rst, Mutants).
