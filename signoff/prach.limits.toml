@@ -82,3 +82,8 @@ load_ff = 10
 figure = "lane_cycles_per_occasion"
 value = "bench_occasion_cycles * bench_lanes"
 max = 264765
+
+# outline fixed at RTL freeze: 3:2, 62% starting utilization, die 247.590 x 165.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 41046
