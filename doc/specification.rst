@@ -557,10 +557,100 @@ reason from a report, a review finding or a failing test.
 Power grid
 ----------
 
-VDD and VSS run as followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9,
-which carry no signals. The M9 straps are the block's power pins. M7 holds strap pairs at the
-band period across the core, placed so that inside the band zone they fall in the gaps, and so
-no via stack crosses a band.
+VDD and VSS run as followpin rails on M1 and M2, straps on M5 and M6, straps on M7 outside the
+bands, and a mesh on M8 and M9, which carry no signals. The M9 straps are the block's power
+pins. The grid was first drawn for 1.6 W/mm2, but the workload draws 162 mW at SS (sign-off run
+S2), which is 4 W/mm2 over the core, and that grid dropped 25% of the supply. The grid below is
+sized from a drop budget instead, layer by layer, from the current that each layer carries.
+
+Currents
+~~~~~~~~
+
+At 0.63 V the 162 mW are 257 mA for each rail, 6.4 uA/um2 over the core on average, or 16 mA
+for each bump site of 2,500 um2. The SRAMs draw 145 mA of it, more than half, at a few points,
+and the standard cells the other 112 mA, 2.8 uA/um2 on average and about 1.6 times that over the
+lanes. The SRAM currents below are the sign-off's Liberty power (the clock pins' energy) plus the
+2 mW that the specification adds for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+   * - Each IFFT delay-line register file (6)
+     - 9.4
+     - 15
+   * - Each profile memory (2)
+     - 5.8
+     - 9.2
+   * - Mask memory
+     - 6.2
+     - 9.8
+   * - Each buffer bank and the statistics memory (7)
+     - 2.4
+     - 3.8
+   * - Standard cells
+     - 70
+     - 112
+
+Drop budget
+~~~~~~~~~~~
+
+The 3% for each rail (18.9 mV at SS) is shared out as below. A standard cell sees the mesh, the
+stack down to M6, the M6 and M5 straps and its own via stack and rails. An SRAM sees the same
+mesh and stack, the M6 straps that lead to it, and its own feed in place of the cell rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (mV)
+     - Sized by
+   * - Bump pad, M9 and M8 mesh
+     - 5.0
+     - Mesh sheet resistance in each direction of 0.401 x 6.4 / 2.0 = 1.28 ohm/sq. Fed by a pad of
+       16 um (an equivalent radius of 9 um) in a cell of 50 um, a uniformly loaded sheet drops
+       I x R / 2 pi x (ln(28 / 9) - 0.45) = 2.3 mV at 16 mA, and 3.7 mV at 26 mA where a bump
+       also feeds delay lines. A delay line's 15 mA drawn at one point adds about 2 mV more.
+   * - M8 down to M6 (vias and M7)
+     - 1.0
+     - Via arrays of 306 cuts (M8 to M9), 182 cuts (M7 to M8) and 49 cuts (M6 to M7). A
+       crossing of M6 and M7 serves 5.4 x 5.4 um2, 0.3 mA over the lanes, so 0.05 mV.
+   * - M6 straps
+     - 5.5
+     - Without M7 in the bands, M6 carries the current of a band half way across it (10.3 um),
+       and east of the last band, which ends at the core edge, the whole way (23 um, fed from
+       one side). At 0.70 ohm/um and 35 uA/um that is 1.3 mV and 6.4 mV. The profile memories
+       sit under a band and send 9.2 mA over eight straps of each rail for up to 13 um, about
+       5 mV. West of the bands M7 every 5.4 um leaves M6 spans of 2.7 um (0.2 mV), and one
+       more pair ends 1.0 um short of the first band, over the last delay lines.
+   * - M5 to M6 vias, M5 straps
+     - 1.5
+     - Arrays of 16 small cuts (0.74 ohm) where a 0.12 um M5 strap crosses M6, in place of the
+       two wide cuts (5.9 ohm) of the first grid. An SRAM has at least eight such crossings.
+   * - Via stacks M2 to M5 and the rails
+     - 1.5
+     - A stack at every crossing of an M5 strap and a row serves 5.4 um of one row, 15 uA, and
+       the stack of 20 ohm drops 0.3 mV. The rails drop 0.3 mV between straps.
+   * - SRAM feed (M4 rails to M5)
+     - 4.0
+     - M5 straps of 0.216 um every 1.08 um for each rail over each SRAM, so that no point of a
+       0.096 um M4 rail (5.1 ohm/um) is more than 0.54 um from a strap, and two-cut M4 to M5
+       vias (5.9 ohm) at every crossing. The sign-off lets an SRAM's current in at one point of
+       each rail, so the straps next to that point carry most of it.
+   * - Margin
+     - 0.4
+     - 
+
+A standard cell's path is budgeted at 14.9 mV with the margin, and an SRAM's at 17.4 mV. The
+budget spends the whole 3% on the block, so the chip's own drop above the bumps comes on top
+(see the integration notes). The standard cells within the 3.24 um pin-edge clearance of an
+SRAM are fed by rails that span up to 10.8 um between straps, and read up to 11 mV in the rails
+(run R14), which their other parts leave room for.
+
+Layers
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -582,41 +672,51 @@ no via stack crosses a band.
      - 5.4
    * - M6
      - Horizontal straps
-     - 0.288
+     - 0.544
      - 0.096
      - 5.4
    * - M7
-     - Pairs at the band period, in the gaps between bands
+     - Vertical pairs west of the first band, and one pair in each gap between bands
      - 0.544
      - 0.544
-     - The band period, 33.1 in run R4
+     - 5.4 west of the bands
    * - M8
      - Horizontal mesh
-     - 1.6
-     - 1.6
-     - 24.0
+     - 2.0
+     - 1.2
+     - 6.4
    * - M9
      - Vertical mesh and power pins
-     - 1.6
-     - 1.6
-     - 24.0
+     - 2.0
+     - 1.2
+     - 6.4
    * - M5 over macros
      - Joins the macro's M4 rails to M6
-     - 0.12
+     - 0.216
      - 0.072
-     - 2.7
+     - 1.08
 
-The macro straps at 2.7 um put at least two pairs over the narrowest macro (6.08 um). Vias join
-every pair of adjacent grid layers. Above M6 the cut pitch is set (0.078 um up to M8 and
-0.114 um from M8 to M9), because the default via arrays there break the cut spacing rule.
+The layout rules bar widths that are even multiples of a layer's minimum width on M5 to M7, cap
+M6 and M7 at 0.64 um and M8 and M9 at 2.0 um, and ask 1.0 um of space beside a wide M8 or M9
+wire, which is where these widths and spacings come from. M7 straps end 1.0 um short of the
+first band. Vias join every pair of adjacent grid layers. Above M6 the cut pitch is set (0.078 um
+up to M8 and 0.114 um from M8 to M9), because the default via arrays there break the cut spacing
+rule, and the wide two-cut M5 to M6 via is not used.
+
+M7 signal usage was 9% at global route before the straps were added, so the straps take tracks
+that signals did not need. M6 is the busiest signal layer above M4, and its wider straps take
+25% of its tracks in place of 14%.
 
 Within 3.24 um of every SRAM pin edge the M5 straps are cut and the grid vias from M2 up to M6
 are removed, and the rails there reach the straps on either side. The router reaches the pins
 of the register files by short jogs on M5 and M6 just in front of them, and the straps and the
 via pads left it hundreds of spacing faults there.
 
-Static IR drop is judged at SS with the figures below. The SRAM views carry no power, so the
-2 mW for each SRAM is an estimate, and so is every IR figure that rests on it.
+Static IR drop
+~~~~~~~~~~~~~~
+
+Static IR drop is judged at SS with the figures below. The SRAM views carry only clock power, so
+the 2 mW added for each SRAM is an estimate, and so is every IR figure that rests on it.
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +726,20 @@ Static IR drop is judged at SS with the figures below. The SRAM views carry no p
    * - Corner
      - SS, 0.63 V, 100 C
    * - Power of each SRAM
-     - 2 mW, 32 mW for the 16
-   * - Supply entry
-     - The chip's bumps on M9 at a 50 um pitch for each rail
+     - Its Liberty clock power and 2 mW
+   * - Bumps
+     - The chip's bumps at a 50 um pitch for each rail, the first VDD bump at (12.5, 12.5) um
+       from the die's lower left corner and the first VSS bump at (37.5, 37.5) um, so 20 VDD
+       and 15 VSS bumps land on the block
+   * - Bump model
+     - A 16 um square landing pad centred on each bump site, touching every M9 strap of its rail
+       under it, with source points every 2 um along each such strap
    * - Limit for each rail
      - 3% of the supply, 18.9 mV
 
 The drops of the block and of the chip above it add, so the 3% for each rail is shared between
-the two levels. The IR drop has not been run yet.
+the two levels. The source points are written from the final DEF by the script that makes the
+sign-off's power sources, and the figures are in the runs table.
 
 Clock tree, clock gating and scan
 ---------------------------------

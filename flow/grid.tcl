@@ -44,13 +44,28 @@ add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitc
 lassign $m6_strap width spacing pitch
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset 0.5
 
-# M7 only in the gaps between bands, so that no via stack passes through a band. Each gap
-# holds one VDD and one VSS strap that join M6 to the mesh.
-lassign $m7_strap width spacing
-set gap_centre [expr {$m7_band_start * $core_width + ($band_period - $band_width) / 2.0}]
-set m7_offset [expr {fmod($gap_centre - $width - $spacing / 2.0, $band_period)}]
+# M7 west of the bands carries as many straps as the drop budget needs. East of the first
+# band each gap between bands holds one VDD and one VSS strap, so that no via stack passes
+# through a band.
+lassign $m7_strap width spacing pitch
+set first_band [expr {$m7_band_start * $core_width + $band_period - $band_width}]
+set west_offset [expr {$pitch / 2.0 - $width - $spacing / 2.0}]
+set west_count [expr {int(($first_band - $m7_band_clearance - 1.5 * $width - $spacing - $west_offset) / $pitch) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
+  -offset $west_offset -number_of_straps $west_count
+# The pitch leaves up to one pitch free before the first band, where the lanes' last delay
+# lines stand, so one more pair goes as close to the band as the clearance allows.
+set last_pair [expr {$first_band - $m7_band_clearance - 1.5 * $width - $spacing}]
+if {$last_pair - ($west_offset + ($west_count - 1) * $pitch) >= $pitch / 2.0} {
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
+    -offset $last_pair -number_of_straps 1
+  incr west_count
+}
+set gap_centre [expr {$m7_band_start * $core_width + $band_period + ($band_period - $band_width) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $band_period \
-  -offset $m7_offset
+  -offset [expr {$gap_centre - $width - $spacing / 2.0}] -number_of_straps [expr {$band_count - 1}]
+puts [format "M7 straps: %d pairs west of %.3f um, %d in the gaps" $west_count \
+  [expr {[$core xMin] / double($dbu) + $first_band}] [expr {$band_count - 1}]]
 
 lassign $mesh_strap width spacing pitch
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.0
@@ -60,7 +75,8 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 # above M6.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+# The wide-cut M5 to M6 via has two cuts, a quarter of the small-cut array's count.
+add_pdn_connect -grid core -layers {M5 M6} -dont_use_vias {M6_M5widePWR1p152}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -71,7 +87,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
 lassign $macro_strap width spacing pitch
 add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M6} -dont_use_vias {M6_M5widePWR1p152}
 
 pdngen
 
