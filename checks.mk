@@ -16,6 +16,13 @@ ROUTED_DEF ?= $(BUILD)/final.def
 STAGE_DEFS ?= $(PLACED_DEF) $(CTS_DEF) $(ROUTED_DEF)
 SCAN_DEF ?= $(ROUTED_DEF)
 
+# hand-off views and the final database, netlist and parasitics that they are held to
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS ?= SS TT FF
+FINAL_DB ?= $(BUILD)/final.odb
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_SPEF ?= $(BUILD)/final.spef
+
 # The clock check reads the final database with its extracted parasitics once the flow has
 # written them, and the database after the clock tree before that.
 FLOW_SPEF := $(wildcard $(BUILD)/final.spef)
@@ -41,10 +48,10 @@ LOOP_INPUT ?= $(CTS_DEF)
 endif
 
 .PHONY: checks check-floorplan check-cells check-bands-routed check-clocks loop-timing \
-	scan-shift-sim reset-sim checks-selftest
+	scan-shift-sim reset-sim check-views checks-selftest
 
 checks: check-floorplan check-cells check-bands-routed check-clocks loop-timing scan-shift-sim \
-	reset-sim
+	reset-sim check-views
 
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
@@ -77,11 +84,24 @@ reset-sim:
 	  --simulate "random_start_2=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,2,prach)" \
 	  --simulate "random_start_3=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,3,prach)"
 
+# flat port timing at each corner from the views' own constraints, then the views against it
+port_timing = CHECK_CORNER=$(1) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(2) PORT_REPORT=$(3) \
+	scripts/layout_check.sh $(basename $(3)).log $(check_layout) scripts/port_timing.tcl
+check_views = python3 scripts/check_views.py --views $(VIEWS) --def $(ROUTED_DEF) --netlist $(FINAL_NETLIST)
+
+check-views: $(VIEWS)/prach.lef $(ROUTED_DEF) $(FINAL_SPEF)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call port_timing,$$corner,$(VIEWS)/prach_undriven_$$corner.sdc,$(CHECKS)/views/port_timing_$$corner.txt) \
+	  || exit 1; done
+	$(check_views) --corners $(VIEW_CORNERS) --port-timing '$(CHECKS)/views/port_timing_{corner}.txt' \
+	  --table $(REPORTS)/view_arcs.txt
+
 # Each check on its bad input of tests/cases, which it must fail on the named item
 SELFTEST := $(CHECKS)/selftest
 EXPECT_FAILURE := scripts/expect_failure.sh
 
-checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_DEF)
+checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_DEF) $(VIEWS)/prach.lef \
+		$(FINAL_SPEF)
 	scripts/apply_case.sh tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) $(SELFTEST)/rotated_macro.def
 	$(EXPECT_FAILURE) 'FAIL  macro orientation' python3 scripts/check_floorplan.py \
 	  --def $(SELFTEST)/rotated_macro.def --floorplan-def $(FLOORPLAN_DEF) --netlist $(NETLIST)
@@ -112,3 +132,12 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	$(EXPECT_FAILURE) 'FAIL  reset four_state' python3 scripts/reset_sim.py --out $(SELFTEST)/reset \
 	  --rtl $(SELFTEST)/rtl \
 	  --simulate "four_state=$(call check_simulate,$(SELFTEST)/reset/files.f,reset_tb,1)"
+	$(call port_timing,SS,$(VIEWS)/prach_undriven_SS.sdc,$(SELFTEST)/views/good/port_timing_SS.txt)
+	scripts/apply_case.sh tests/cases/views_band_blocked.sed $(VIEWS)/prach.lef $(SELFTEST)/views/band_blocked.lef
+	$(EXPECT_FAILURE) 'FAIL  M7 bands free in the LEF' $(check_views) --corners SS \
+	  --port-timing '$(SELFTEST)/views/good/port_timing_{corner}.txt' --lef $(SELFTEST)/views/band_blocked.lef
+	scripts/apply_case.sh tests/cases/views_driven_clock.sed $(VIEWS)/prach_undriven_SS.sdc \
+	  $(SELFTEST)/views/driven_clock.sdc
+	$(call port_timing,SS,$(SELFTEST)/views/driven_clock.sdc,$(SELFTEST)/views/driven/port_timing_SS.txt)
+	$(EXPECT_FAILURE) 'FAIL  port arcs SS ingest' $(check_views) --corners SS \
+	  --port-timing '$(SELFTEST)/views/driven/port_timing_{corner}.txt'

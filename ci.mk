@@ -12,9 +12,9 @@ bench:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
-# the layout at full size through detailed routing and the GDS
+# the layout at full size through detailed routing, the GDS and the hand-off views
 ci-flow:
-	$(MAKE) THREADS=8 finish
+	$(MAKE) THREADS=8 finish views
 
 # constraints and taps on the placed design
 ci-early: ci-flow
@@ -25,7 +25,7 @@ ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
 
 ci-checks: ci-flow
-	$(MAKE) -f checks.mk check-floorplan check-cells checks-selftest
+	$(MAKE) -f checks.mk check-floorplan check-cells check-views checks-selftest
 
 ci: ci-bench ci-early ci-layout equivalence equivalence-selftest ci-checks
 

@@ -67,6 +67,13 @@ Checks
      - Never X or Z after the reset. ``ing_tready`` and ``rpt_tvalid`` low at the end of the
        core reset and ``reg_ack`` at the end of the register port reset (interface
        specification, Resets)
+   * - ``check-views``
+     - hand-off views in ``build/flow/views``, final DEF, netlist, database and parasitics
+     - LEF size and pins against the DEF, the bands free of M7 obstruction and the rest of M7
+       blocked, GDS outline and pin labels against the LEF, netlist, SPEF and SDC views against
+       their sources, Liberty pins at SS, TT and FF against the LEF, and each corner's port arcs
+       against flat port timing of the routed block (see below)
+     - Every figure equal, and each arc within 5 ps of the flat timing
 
 Floorplan items
 ---------------
@@ -115,6 +122,26 @@ is taken at SS without the derates of the constraints, so the figures are those 
 itself. Before routing the parasitics are the flow's placement estimates, so a result close to
 the bound must be confirmed on the final database.
 
+View arcs
+---------
+
+``scripts/port_timing.tcl`` loads one corner, the final database, the flow's SPEF and the
+constraints that the Liberty of that corner was written from. It sets every port delay and the
+clock uncertainty to zero, so that each port is timed against its clock at the block's clock
+pin, as the model's arcs are, and writes for every port the worst setup and hold requirement
+(inputs) or the late and early clock-to-output delay (outputs). ``check_views.py`` reads the
+Liberty tables at zero slews and at the port's load from the constraints, and compares.
+
+The model's setup and hold arcs already hold the derates of the constraints, but its delay arcs
+carry none, and the chip's own derate scales them like any cell's. We therefore compare the delay
+arcs after the global derate of the constraints (0.95 early, 1.05 late). Without it the late arcs
+read up to 20 ps below the flat timing at SS, and the early arcs up to 18 ps above it (run V1). The bound of 5 ps is half the hold margin that the flow's
+repair keeps (10 ps), so an error of the model can take at most half of it at the top.
+
+Only the ingest, report and register port pins are compared. The resets and the scan pins are
+bounded in function mode by exceptions alone or held by case analysis, and the clock pins' own
+arcs (tree latency, pulse width) are not compared.
+
 Test cases
 ----------
 
@@ -152,6 +179,12 @@ of the flow's output under ``build/checks/selftest``, so they follow the current
    * - ``reset_report_valid.sed``
      - The report valid flag without its reset
      - ``reset four_state``
+   * - ``views_band_blocked.sed``
+     - An M7 obstruction across the whole block added to the LEF view
+     - ``M7 bands free in the LEF``
+   * - ``views_driven_clock.sed``
+     - A ``BUFx4`` driving both clock ports in the flat timing at SS
+     - ``port arcs SS ingest``
 
 Running them
 ------------

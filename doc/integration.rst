@@ -12,47 +12,51 @@ Hand-off views
 --------------
 
 ``make finish`` builds the layout through the final stage and writes the GDS. ``make views``
-then writes the abstract, the timing models, the netlist and a copy of the constraints from the
-final database and its extracted parasitics. Everything lands under ``build/flow``, or under
-``$(BUILD)`` when that is set.
+then writes every view from the final database into ``build/flow/views``, or ``$(BUILD)/views``
+when ``BUILD`` is set. Each corner's timing model is written in a session of its own with only
+that corner loaded, because with several corners loaded every model takes the slow
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Target
      - Notes
    * - GDS
-     - ``final.gds``
-     - ``make finish``
-     - The routed design streamed with the kit's cell and macro layouts
-   * - SPEF
-     - ``final.spef``
-     - ``make finish``
-     - Extracted once from the final database with the kit's extraction rules
+     - ``prach.gds``
+     - A copy of the finish stage's GDS, merged with the kit's cell layouts. The SRAMs are empty
+       structures, to be filled with the memories' own layouts
    * - LEF
-     - ``views/prach.lef``
-     - ``make views``
-     - Abstract with pins, the M9 power pins and the obstructions
+     - ``prach.lef``
+     - Abstract with the signal pins, VDD and VSS as M9 straps, and obstructions. M7 is blocked
+       over the whole die except in the four bands (see M7 bands)
    * - Liberty
-     - ``views/prach_SS.lib``, ``views/prach_TT.lib``, ``views/prach_FF.lib``
-     - ``make views``
-     - Timing models, one corner to a session, with the ports undriven so that no driving
+     - ``prach_SS.lib``, ``prach_TT.lib``, ``prach_FF.lib``
+     - Timing models of function mode, written from ``prach_undriven_<corner>.sdc``, the
+       function-mode constraints without their ``set_driving_cell`` lines, so that no driving
        cell is counted into the arcs
    * - Netlist
-     - ``views/prach.v``
-     - ``make views``
-     - The final netlist, with the scan chains and every repair buffer
+     - ``prach.v``
+     - The final netlist with the scan chains and every repair buffer, without fill and tap
+       cells
+   * - SPEF
+     - ``prach_SS.spef``, ``prach_TT.spef``, ``prach_FF.spef``
+     - The kit has a single set of extraction rules, with no corner models, so the three files
+       hold the same extraction under each corner's name
    * - SDC
-     - ``views/prach.sdc``
-     - ``make views``
-     - A copy of the function-mode constraints. The shift-mode constraints stay in
-       ``constraints/shift.sdc``
+     - ``prach_func.sdc``, ``prach_shift.sdc``
+     - Copies of the function-mode and shift-mode constraints
 
-None of these has been built yet. The recorded runs (R1 to R5 in ``runs/``) reach the clock
-tree, so every figure below comes from a placed database with estimated parasitics unless it
-says otherwise.
+``make -f checks.mk check-views`` holds these views to each other and to the routed database,
+and compares each corner's port arcs with flat timing of the routed block (Barbertonite-PRACH
+checks of our own, View arcs). The first run is recorded as V1 in ``runs/``.
+
+Note how the timing models carry derates. Their setup and hold arcs already hold the block's
+derates (0.95 early, 1.05 late), while their clock-to-output arcs carry none. A chip that applies
+a global ``set_timing_derate`` of the same size to cells gets flat timing back, because that
+scales cell delays and leaves cell checks alone. The chip must not add a ``-cell_check`` derate
+on ``prach``, or the derate counts twice.
 
 Two points need care when the views are used. The constraints take the port delays against the
 mean arrival of each clock tree through a procedure of the sign-off installation, so a chip
@@ -121,9 +125,12 @@ M7 bands
 --------
 
 The chip may route over the block on M7 only inside four north-south bands, which run the full
-die height. Inside them the block has no metal on M7 and carries an M7 routing obstruction,
-which the abstract LEF is expected to show. Outside them M7 holds the block's own signals and
-its strap pairs.
+die height. Inside them the block has no metal on M7. The block's own layout carries an M7
+routing obstruction over each band, but the LEF view turns that round: its M7 obstruction covers
+the whole die except the bands, so that the chip's router uses the bands and nothing else on M7.
+Outside them M7 holds the block's own signals and its strap pairs. In the layout of run V1 the
+bands start at x 148.528, 174.298, 200.068 and 225.838 um and are 20.672 um wide, and the LEF of a
+build gives their current places.
 
 .. list-table:: M7 bands in run R4, die coordinates
    :header-rows: 1

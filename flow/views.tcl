@@ -1,6 +1,7 @@
 # Hand-off views at one corner (VIEW_CORNER), each corner in a session of its own, since
 # with several loaded every view takes the slow clock-to-output
 source flow/load.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 set corner $::env(VIEW_CORNER)
 set views $build/views
@@ -25,14 +26,22 @@ read_libraries $corner
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $build/final.spef
-
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # abstract, final netlist and constraints
+# These go out before extraction, which drops the router's patches from the open database.
+# The abstract still blocks M7 over the bands and is cut open by flow/abstract_bands.py.
 if {$corner eq "SS"} {
-  write_abstract_lef $views/$design.lef
-  write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $views/$design.v
+  write_abstract_lef $build/${design}_abstract.lef
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/$design.v
   file copy -force $sdc_func $views/${design}_func.sdc
   file copy -force $sdc_shift $views/${design}_shift.sdc
 }
+
+# parasitics
+# The kit has one set of extraction rules, with no corner models, so every corner's SPEF is
+# the same extraction written under the corner's name.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

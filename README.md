@@ -64,7 +64,7 @@ the machine's `signoff` command, which is the project's sign-off. The tool invoc
 | `make flow` | Through detailed placement, with the layout picture |
 | `make route` | Through detailed routing |
 | `make finish` | Fill, final database, extracted timing and the GDS |
-| `make views` | LEF, Liberty at SS, TT and FF, netlist and SDC |
+| `make views` | GDS, LEF with the M7 bands open, Liberty and SPEF at SS, TT and FF, netlist and SDC (`doc/integration.rst`) |
 | `make equivalence` | Routed netlist against the RTL |
 | `make bench` | The top-level testbench in Verilator |
 | `make -f checks.mk checks` | The project's own checks (doc/checks.rst) |
@@ -75,8 +75,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants`, the flow at full size through
-the GDS, `signoff run --early` on the placed DEF, the sign-off's layout and timing checks on the
-routed design, the equivalence check, and the floorplan, cell and self-test checks of our own.
+the GDS and the hand-off views, `signoff run --early` on the placed DEF, the sign-off's layout and timing checks on the
+routed design, the equivalence check, and the floorplan, cell, view and self-test checks of our own.
 
 ## Documents
 
