@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place flow cts route finish views picture equivalence equivalence-selftest \
+.PHONY: synth floorplan place flow cts route eco finish views picture equivalence equivalence-selftest \
 	clean-flow FORCE
 
 synth: $(BUILD)/synth.v
@@ -17,6 +17,7 @@ place: $(BUILD)/detail_place.odb
 flow: place picture
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco_hold.odb
 finish: $(BUILD)/final.gds
 views: $(BUILD)/views.done
 picture: $(BUILD)/detail_place.png
@@ -52,7 +53,9 @@ $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
 $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
-$(eval $(call layout,final,$(BUILD)/detail_route.odb,$(S)/floorplan.tcl $(S)/route.tcl))
+$(eval $(call layout,eco_setup,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/route.tcl))
+$(eval $(call layout,eco_hold,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))
+$(eval $(call layout,final,$(BUILD)/eco_hold.odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	$(call picture,$*)
@@ -60,9 +63,12 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	$(merge_gds) $(BUILD)/final.def $@
 
-$(BUILD)/views.done: $(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) flow/settings/route.tcl \
-		constraints/shift.sdc
+# The GDS is the finish stage's, copied so that the views folder holds the whole hand-off.
+$(BUILD)/views.done: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/abstract_bands.py \
+		$(FLOW_COMMON) flow/settings/floorplan.tcl flow/settings/route.tcl
 	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout_run,views,views_$$corner) || exit 1; done
+	python3 flow/abstract_bands.py $(BUILD)/prach_abstract.lef $(BUILD)/final.def $(BUILD)/views/prach.lef
+	cp $(BUILD)/final.gds $(BUILD)/views/prach.gds
 	touch $@
 
 # The routed netlist and the synthesis stages are named by path only, so that the check

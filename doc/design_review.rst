@@ -164,3 +164,110 @@ through the specification and the RTL as they stand.
        through excision, the lanes and the detector.
      - Bench ``+test=registers`` (write during an occasion)
      - closed: ``registers`` passes
+
+Power grid review
+-----------------
+
+The grid that the drop budget of the specification (Power grid) sizes was read by someone who had
+no part in it, before any whole sign-off run on it, against the budget's arithmetic, the layout
+rules, the bump model and the routing. Each finding gives what was done and the run that judges
+it. The drop figures are the sign-off's ``ir`` check on run R14 (runs/R14.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PG-1
+     - The budget spread every milliampere evenly, while the SRAMs draw 145 of the 257 mA at a
+       few points, and its current table added up to more than the total.
+     - high
+     - The current table splits SRAMs (145 mA) from standard cells (112 mA). The SRAM feeds
+       and the M6 spans next to them are budgeted as point loads, and one more M7 pair stands
+       over the last delay lines.
+     - Run R14, ``ir``: worst point a delay line, 13.0 mV (VDD) and 15.9 mV (VSS)
+     - closed
+   * - PG-2
+     - East of the last band, which ends at the core edge, nothing feeds M6 from the east, so
+       the detector column is fed from one side over 23 um (6.4 mV estimated).
+     - medium
+     - Budget row corrected. No change to the bands, since the measured drop there is within
+       the limit.
+     - Run R14: worst east of the last band 9.7 mV (VDD) and 10.5 mV (VSS)
+     - closed
+   * - PG-3
+     - The mask memory is 6 um tall, so only one M6 strap of each rail crosses it and carries
+       all of its 9.8 mA.
+     - medium
+     - No change beyond the denser M7 above it. The memory is judged on its own line of the
+       drop table.
+     - Run R14: 11.4 mV (VDD) and 15.0 mV (VSS) at the mask memory
+     - closed
+   * - PG-4
+     - The sign-off lets an SRAM's current into each rail at one point, so the dense macro
+       straps help the two next to it most, and the M4 to M5 vias were missing from the budget.
+     - medium
+     - Stated in the budget's SRAM feed row.
+     - Run R14 drop table: macro M4 rails 4.7 mV and M4 to M5 vias 1.2 mV at the worst point
+     - closed
+   * - PG-5
+     - The bump origin was not stated. With the first VDD bump at (12.5, 12.5) um 20 VDD and
+       15 VSS bumps land on the block, and the chip may align its array otherwise.
+     - medium
+     - The origin is stated in the specification and the integration notes as an assumption.
+     - Not judged for any other origin
+     - open
+   * - PG-6
+     - Arithmetic slips: a stack serves two half rows, and the cell path adds up to 14.9 mV,
+       not 14.5. The budget spends the whole 3% on the block.
+     - low
+     - Corrected in the budget text, which now says that the chip's drop comes on top.
+     - Reading of the specification
+     - closed
+   * - PG-7
+     - Within 3.24 um of an SRAM pin edge the rails span 10.8 um between straps, and the hold
+       buffers there draw more than the average.
+     - medium
+     - Stated in the budget. No change, since the path has room.
+     - Run R14: 12.9 mV at a cell in such a zone, 11 mV of it in the rails
+     - closed
+   * - PG-8
+     - The V5 to V7 arrays keep their cut spacing by 1 nm, and the sign-off's DRC drew 85 of
+       425 windows.
+     - medium
+     - DRC over every window once the layout is final.
+     - ``drc`` with further seeds (runs/DRC.rst)
+     - open
+   * - PG-9
+     - The count of M7 pairs west of the bands left out the first strap's offset, so another
+       band start could put a pair up to 0.6 um into the first band.
+     - medium
+     - Count corrected in the grid script. The own band check fails on any block shape on M7
+       inside a band.
+     - ``make checks`` band check on the routed DEF
+     - closed
+   * - PG-10
+     - The specification still placed the bands east of 46% of the core width.
+     - low
+     - Floorplan section rewritten for 58% and the die width.
+     - Reading of the specification
+     - closed
+   * - PG-11
+     - The source script took 1,000 database units per micron for the die outline, and drops a
+       pad whose centre lies off the die.
+     - low
+     - The die now uses the DEF's units. No pad centre lies off the die at the stated origin.
+     - Regenerated sources equal the committed ones on run R14
+     - closed
+   * - PG-12
+     - The straps take 23% of M6, 31% of M7 west of the bands and a third of M5 over the SRAMs,
+       and the wider M6 covers more of the register file pin edges.
+     - medium
+     - Judged at global route and after detailed routing.
+     - Run R14: 5 M6 tracks over at global route, router clean, sign-off routing and slack (runs/R14.rst)
+     - closed

@@ -508,41 +508,37 @@ block's M7 for them. We give it north-south bands that run the full die height, 
 of them and none wider than 21 um. Between two bands a VDD and a VSS strap on M7 join the M6
 straps to the M8 mesh. With one wide band instead, M6 would have to carry the current sideways
 under it, and that drop grows with the square of the band's width. The bands are spread evenly
-over the part of the core east of 46% of its width, each at the east end of its share. That
-keeps them off the lane heads at 13% and off most of the buffer reader, which spans x 53 to
-133 um (run R4), where we expect the worst congestion.
+over the part of the core east of 58% of its width, each at the east end of its share, so the
+last band ends at the core's east edge. That keeps them off the lane heads and the buffer
+reader, whose cells reach x 144 um.
 
-The band width is a third of the core width over four bands, rounded up to the M7 pitch of
-0.064 um, and the count rises above four only if that width passes 21 um.
+The band width is a third of the die width over four bands, rounded up to the M7 pitch of
+0.064 um, and the count rises above four only if that width passes 21 um. The chip sees the die,
+so the share is taken of the die width.
 
-.. list-table:: M7 bands in run R4 (die coordinates)
+.. list-table:: M7 bands from run R11 on (die coordinates)
    :header-rows: 1
 
    * - Band
      - West edge
      - Width
    * - 0
-     - 126.4 um
-     - 20.48 um
+     - 148.528 um
+     - 20.672 um
    * - 1
-     - 159.5 um
-     - 20.48 um
+     - 174.298 um
+     - 20.672 um
    * - 2
-     - 192.6 um
-     - 20.48 um
+     - 200.068 um
+     - 20.672 um
    * - 3
-     - 225.7 um
-     - 20.48 um
+     - 225.838 um
+     - 20.672 um
 
-The block's M7 is blocked in every band by a routing obstruction from the south to the north
-edge of the die. No signal, strap or via stack of the block passes through it. The abstract
-LEF is written from the routed database and should carry each band as an M7 obstruction, but the
-views have not been built yet, so that is unchecked. Signals never use M8 or M9.
-
-The four bands add up to 81.92 um. That is 33.4% of the core width but 33.1% of the die width
-(247.212 um in run R2), short of a third of the block as the chip sees it by 0.5 um. The
-floorplan check measures against the die and fails on it. Sizing the bands from the die width instead (about 20.6 um each)
-would meet it. This is open.
+The four bands add up to 82.688 um, 33.4% of the die width (247.590 um). The block's M7 is
+blocked in every band by a routing obstruction from the south to the north edge of the die. No
+signal, strap or via stack of the block passes through it, which the own band check confirms on
+the routed DEF. Signals never use M8 or M9.
 
 RTL freeze
 ~~~~~~~~~~

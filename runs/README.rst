@@ -176,6 +176,61 @@ each lane count have a page of their own (Cells for each lane count).
      - see runs/S2.rst
      - see runs/S2.rst
      - see runs/S2.rst
+   * - R12
+     - 2026-12-23
+     - Finish; sign-off power and ir on a copy
+     - +22.2
+     - 0
+     - +7.4
+     -
+     - 0
+     - 67.8% of the core
+     - 93,142
+     - M8/M9 mesh every 6.4 um: drop 15.0% VDD, 14.4% VSS. Where the drop accrues (runs/R12.rst)
+   * - R13
+     - 2026-12-23
+     - Finish; sign-off power and ir on a copy
+     - +22.4
+     - 0
+     - +8.0
+     - 2 tracks
+     - 0
+     - 67.7% of the core
+     - 92,710
+     - Grid from the drop budget, bumps as pads: 3.39% VDD, 3.67% VSS
+   * - R14
+     - 2026-12-23
+     - Finish; sign-off power, ir and layout checks on a copy
+     - +18.6
+     - 0
+     - +8.9
+     - 5 tracks
+     - 0
+     - 67.9% of the core
+     - 93,042
+     - M7 pair over the last delay lines, 0.216 um macro straps: 2.06% VDD, 2.52% VSS; sign-off setup +23.3, hold +4.5
+   * - R15
+     - 2026-12-23
+     - ECO stages, finish; sign-off slack, routing, clocks on a copy
+     - +28.0
+     - 0
+     - +10.3
+     -
+     - 0
+     - 67.9% of the core
+     - 93,422
+     - Setup ECO at SS and FF, hold ECO at FF alone: sign-off setup +32.9, hold +6.3
+   * - V1
+     - 2026-12-23
+     - Views and their check, on a copy of a finished layout
+     - +22.2
+     - 0
+     - +7.4
+     -
+     -
+     - 67.8% of the core
+     - 93,142
+     - LEF opened over the M7 bands, SPEF at each corner, port arcs within 0.5 ps of flat timing
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

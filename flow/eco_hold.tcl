@@ -1,0 +1,22 @@
+# Hold ECO on the routed database, at FF alone
+# The port budgets count from the mean clock arrival, which a session with the slow corner
+# loaded as well takes at SS. The sign-off takes it at each corner, and there the input ports
+# come up to 8 ps earlier at FF (run R14), so hold is repaired in a session of FF alone.
+source flow/load.tcl
+source flow/settings/route.tcl
+source flow/eco_common.tcl
+set ::clock_tree_built 1
+load_stage eco_setup FF
+eco_layers
+read_extracted eco_hold_routed
+report_stage eco_hold_routed
+foreach scene [sta::get_scenes] {
+  report_checks -path_delay min -from [all_inputs -no_clocks] -scenes [get_name $scene] -format end \
+    >> $build/eco_hold_routed.timing.txt
+}
+
+set before [cell_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize_and_route $before eco_hold
+save_stage eco_hold
