@@ -3,10 +3,10 @@ source flow/load.tcl
 source flow/settings/floorplan.tcl
 
 # run-time macro views
-# The kit's fakeregfile_128x64 starts its M4 rails 48 nm from the pin edge, 24 nm behind
-# pins that stand on every third track, so no wire reaches those pins within the spacing
-# rules (some 800 router faults). Its copy under the build folder starts the rails at
-# 96 nm, as the kit's other register files do. Nothing else in the view changes.
+# Each view is copied under the build folder unchanged. A register file named in
+# rail_pullback gets its M4 rails moved from 48 nm to 96 nm off the pin edge, as in the
+# kit's other register files. None is named now, since the M4 pin entry below lets the
+# router reach the kit's own fakeregfile_128x64.
 file mkdir $build/lef
 foreach macro $macro_masters {
   set file [open $platform/lef/$macro.lef]
@@ -197,6 +197,31 @@ foreach inst [$block getInsts] {
       [$box xMin] [$box yMax]]
   }
   $reserve setMaxDensity $pin_reserve_density
+}
+
+# pin entry on M4
+# The kit's fakeregfile_128x64 has its M4 rails 24 nm behind the pins, closer than the
+# 72 nm that a wide rail needs. A via onto such a pin needs an M4 pad longer than the pin,
+# and that pad runs into the rail. A plain M4 wire that ends on the pin keeps its spacing,
+# so V4 is blocked over the pin column and the router has to come in on M4.
+set v4 [[ord::get_db_tech] findLayer V4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $m4_pin_entry} continue
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {![llength $column]} {
+      set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    lassign $column x0 y0 x1 y1
+    set column [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                  [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  odb::dbObstruction_create $block $v4 {*}$column
+  puts [format "V4 over the pins of %s: %.3f %.3f %.3f %.3f" [string map {\\ {}} [$inst getName]] \
+    {*}[lmap value $column {microns $value}]]
 }
 
 # pins

@@ -92,8 +92,8 @@ add_pdn_connect -grid macros -layers {M5 M6} -dont_use_vias {M6_M5widePWR1p152}
 pdngen
 
 # power metal off the SRAM pin edges
-# The fakeregfile_128x64 has a pin on every third M4 track with its rails 24 nm behind,
-# so the router reaches its pins by jogs on M5 and M6 right in front of them. M5 straps
+# The register files have a pin on every third M4 track, and the router reaches them by
+# short wires on M4 to M6 right in front of the pin edge. M5 straps
 # and the M3 to M5 pads of the via stacks there left it hundreds of faults. Within
 # pin_edge_clearance of every SRAM pin edge the straps are cut and the stacks go whole,
 # their M3 and M4 pads too; the rails there reach the straps on either side.

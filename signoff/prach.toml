@@ -25,12 +25,8 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
-# The kit view starts the M4 rails 48 nm from the pin edge, where the router cannot reach
-# every third pin; the layout uses a run-time copy with the rails starting at 96 nm, as in
-# the kit's other register files, so sign-off reads that copy.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$layout/lef/fakeregfile_128x64.lef"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -12,7 +12,9 @@ set core_margin 1.08
 
 # macros
 # register files whose rails the run-time views pull back from the pin edge
-set rail_pullback {fakeregfile_128x64}
+set rail_pullback {}
+# macros whose pins the router enters on M4 alone
+set m4_pin_entry {fakeregfile_128x64}
 set macro_channel 8.64
 set buffer_channel 12.96
 set west_column 0.13
