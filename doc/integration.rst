@@ -239,7 +239,7 @@ hold a lockup latch at the change. ``scan_en`` high selects the scan inputs and 
 clock gate, and it must be held low in function mode. Shift runs both clocks at 100 MHz. The
 flops are ``SDFH`` cells, whose only output is inverted, so the polarity at ``scan_out[i]``
 depends on the chain's length and on any inverters that repair put in it. The chain order of a run is written to ``scan_chains.txt`` in the build folder, and the
-netlist view holds the same chains. The two reset synchronizers and the five clock gates are
+netlist view holds the same chains. The two reset synchronizers and the clock gates are
 not scanned.
 
 Open items

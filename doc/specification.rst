@@ -329,8 +329,8 @@ Clocks, resets and modes
 Each domain has an active-low reset. It asserts asynchronously in a three-stage ``reset_sync`` and
 deasserts on the domain's clock. The synchronizer output feeds a two-stage pipelined reset tree,
 and the registers behind it reset synchronously, so every flip-flop except the synchronizers maps
-to a scan flop. Datapath registers have no reset. Every clock gate enable is forced on while its
-part of the reset tree is active.
+to a scan flop. Datapath registers have no reset. Every clock gate in front of registers with a
+reset has its enable forced on while its part of the reset tree is active.
 
 Floorplan
 ---------
@@ -785,8 +785,14 @@ Clock gates
 ~~~~~~~~~~~
 
 Each gate is an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with its test enable on
-``scan_en``, so every gate is open in shift mode. Every enable is forced on while its part of
-the reset tree is active, because a synchronous reset behind a closed gate would never act.
+``scan_en``, so every gate is open in shift mode. The gates of the lanes, the buffer halves and
+the statistics memory have their enables forced on while their part of the reset tree is
+active, because a synchronous reset behind a closed gate would never act.
+
+The other gates stop register banks that hold their value most of the time. They were added
+because the clock pins of these banks were among the largest register loads in the power report
+of the workload run. Each is enabled by exactly the condition under which its bank loaded before,
+so the bank loads in the same cycles, and none of these banks has a reset.
 
 .. list-table::
    :header-rows: 1
@@ -803,6 +809,30 @@ the reset tree is active, because a synchronous reset behind a closed gate would
    * - ``u_combiner.u_stats_gate``
      - The statistics memory
      - A statistics access, or combiner reset
+   * - ``u_detector.u_fifo.g_entry[e].u_gate``
+     - Report FIFO entry ``e`` (65 flops)
+     - A push to entry ``e``
+   * - ``u_reader.u_group_gate``
+     - The group register of the buffer reader (360 flops)
+     - A run cycle with a group capture pending
+   * - ``u_combiner.g_capture[j].u_gate``
+     - The read word of coherent buffer bank ``j`` (120 flops)
+     - Bank ``j`` read data in the next cycle (``capture_flag[j]``)
+   * - ``u_combiner.g_bank[b].g_entry[e].u_gate``
+     - Coherent sum entry ``e`` of bank ``b`` (40 flops)
+     - A sum for that entry, or the last tone (138) for an entry that the last group leaves unused
+   * - ``u_combiner.u_ps_capture_gate``, ``u_lt_capture_gate``
+     - The power sum and long-term read words (128 flops each)
+     - Statistics memory read data for that word (``ps_capture_now``, ``lt_capture_now``)
+   * - ``u_combiner.g_hold[f].u_ps_gate``, ``u_lt_gate``
+     - Field ``f`` of the power sum and statistic holding registers (32 flops each)
+     - A power sum or statistic for field ``f``
+   * - ``u_combiner.u_write_data_gate``
+     - The assembled statistics word and its address (136 flops)
+     - The end of a power sum or statistic group
+   * - ``u_combiner.u_stats_wdata_gate``
+     - The statistics memory write data (128 flops)
+     - A statistics write issued
 
 Scan
 ~~~~
@@ -810,7 +840,7 @@ Scan
 The RTL carries ``scan_en``, ``scan_in`` and ``scan_out`` with the outputs tied low, and the
 flow builds the chains. After the power grid every ``DFFHQN`` is replaced by the ``SDFH`` of its
 size and Vt (15,682 flops in run R2). Only the six stages of the two reset synchronizers, whose
-flops have an asynchronous set, and the five clock gates stay outside the chains.
+flops have an asynchronous set, and the clock gates stay outside the chains.
 
 After global placement the flops are cut into 16 slices of equal count from west to east, one
 chain to a slice. A chain climbs north through the west half of its slice and comes back south

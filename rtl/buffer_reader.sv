@@ -8,6 +8,7 @@ module buffer_reader #(
 ) (
   input  logic                       clock,
   input  logic                       reset,
+  input  logic                       scan_en,
   input  logic                       run,
 
   input  logic                       frame_start,
@@ -86,9 +87,19 @@ module buffer_reader #(
       capture_pending <= buffer_read_ce;
   end
 
-  always_ff @(posedge clock) begin
-    if (run & capture_pending)
-      group_entries <= {buffer_read_rdata[2][119:0], buffer_read_rdata[1][119:0], buffer_read_rdata[0][119:0]};
+  // The group register has its own clock gate, opened by the capture, because its clock pins
+  // were one of the largest register loads in the power report of the workload run.
+  logic group_clock;
+
+  clock_gate u_group_gate (
+    .clock       (clock),
+    .enable      (run & capture_pending),
+    .test_enable (scan_en),
+    .gated_clock (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    group_entries <= {buffer_read_rdata[2][119:0], buffer_read_rdata[1][119:0], buffer_read_rdata[0][119:0]};
   end
 
   // mask words three positions ahead of their first tone

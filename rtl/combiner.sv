@@ -184,11 +184,16 @@ module combiner (
   logic         ps_group_end;
   logic         lt_group_end;
   logic         write_pending;
+  logic         write_issue;
   logic [7:0]   write_address;
   logic [127:0] write_data;
 
   // statistics memory port
   logic         stats_clock;
+  logic         stats_wdata_clock;
+  logic         ps_capture_clock;
+  logic         lt_capture_clock;
+  logic         write_data_clock;
   logic         stats_ce;
   logic         stats_we;
   logic [7:0]   stats_address;
@@ -427,12 +432,25 @@ module combiner (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int j = 0; j < 3; j++) begin
-      if (capture_flag[j]) begin
-        bank_capture[j] <= buffer_rdata[j][119:0];
-      end
+  // The capture, entry, holding and write data registers of this unit load under clock gates
+  // opened by their load conditions, because their clock pins were among the largest register
+  // loads in the power report of the workload run.
+  for (genvar j = 0; j < 3; j++) begin : g_capture
+    logic         capture_clock;
+    logic [119:0] word;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (capture_flag[j]),
+      .test_enable (scan_en),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      word <= buffer_rdata[j][119:0];
     end
+
+    assign bank_capture[j] = word;
   end
 
   // base entry, zero in repetition 0
@@ -462,17 +480,41 @@ module combiner (
   assign sum_i = base_i + {{4{i_4[15]}}, i_4};
   assign sum_q = base_q + {{4{q_4[15]}}, q_4};
 
-  // The last group of a beam has tones 135 to 138, so tone 138 also clears the unused entries.
-  always_ff @(posedge clock) begin
-    if (valid_4) begin
-      entries[bank_4][entry_4] <= {sum_q, sum_i};
-      if (tone_4 == LAST_TONE) begin
-        entries[1][1] <= 40'd0;
-        entries[1][2] <= 40'd0;
-        entries[2][0] <= 40'd0;
-        entries[2][1] <= 40'd0;
-        entries[2][2] <= 40'd0;
+  // The last group of a beam has tones 135 to 138, so tone 138 also clears the unused entries
+  // (bank 1 entries 1 and 2, and all of bank 2).
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    for (genvar e = 0; e < 3; e++) begin : g_entry
+      localparam bit UNUSED_AT_END = (b == 2) || ((b == 1) && (e != 0));
+
+      logic        entry_clock;
+      logic        entry_load;
+      logic [39:0] sum;
+
+      assign entry_load = valid_4 & (((bank_4 == 2'(b)) & (entry_4 == 2'(e)))
+                                     | (UNUSED_AT_END & (tone_4 == LAST_TONE)));
+
+      clock_gate u_gate (
+        .clock       (clock),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      if (UNUSED_AT_END) begin : g_cleared
+        always_ff @(posedge entry_clock) begin
+          if (tone_4 == LAST_TONE) begin
+            sum <= 40'd0;
+          end else begin
+            sum <= {sum_q, sum_i};
+          end
+        end
+      end else begin : g_kept
+        always_ff @(posedge entry_clock) begin
+          sum <= {sum_q, sum_i};
+        end
       end
+
+      assign entries[b][e] = sum;
     end
   end
 
@@ -524,6 +566,8 @@ module combiner (
     end
   end
 
+  assign write_issue = ~ps_read & ~lt_read_pending & write_pending;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       stats_ce <= 1'b0;
@@ -532,7 +576,7 @@ module combiner (
       lt_capture_flag <= 1'b0;
     end else begin
       stats_ce <= ps_read | lt_read_pending | write_pending;
-      stats_we <= ~ps_read & ~lt_read_pending & write_pending;
+      stats_we <= write_issue;
       ps_capture_flag <= ps_read;
       lt_capture_flag <= lt_read_pending;
     end
@@ -551,10 +595,15 @@ module combiner (
   // The last group of a beam ends three cycles after the one before, and the two reads of the next
   // beam's first group can hold that earlier write back for two, so the write is issued in the cycle
   // in which write_data takes the next word. The write data therefore has its own register.
-  always_ff @(posedge clock) begin
-    if (~ps_read & ~lt_read_pending & write_pending) begin
-      stats_wdata <= write_data;
-    end
+  clock_gate u_stats_wdata_gate (
+    .clock       (clock),
+    .enable      (write_issue),
+    .test_enable (scan_en),
+    .gated_clock (stats_wdata_clock)
+  );
+
+  always_ff @(posedge stats_wdata_clock) begin
+    stats_wdata <= write_data;
   end
 
   // read data is registered straight from the macro, a cycle after the access
@@ -568,13 +617,26 @@ module combiner (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (ps_capture_now) begin
-      ps_capture <= stats_rdata;
-    end
-    if (lt_capture_now) begin
-      lt_capture <= stats_rdata;
-    end
+  clock_gate u_ps_capture_gate (
+    .clock       (clock),
+    .enable      (ps_capture_now),
+    .test_enable (scan_en),
+    .gated_clock (ps_capture_clock)
+  );
+
+  clock_gate u_lt_capture_gate (
+    .clock       (clock),
+    .enable      (lt_capture_now),
+    .test_enable (scan_en),
+    .gated_clock (lt_capture_clock)
+  );
+
+  always_ff @(posedge ps_capture_clock) begin
+    ps_capture <= stats_rdata;
+  end
+
+  always_ff @(posedge lt_capture_clock) begin
+    lt_capture <= stats_rdata;
   end
 
   // power sum, first term written afresh
@@ -612,19 +674,47 @@ module combiner (
   assign ps_group_end = valid_5 & ~pass_5 & ((tone_5[1:0] == 2'd3) | (tone_5 == LAST_TONE));
   assign lt_group_end = valid_7 & pass_7 & ((tone_7[1:0] == 2'd3) | (tone_7 == LAST_TONE));
 
-  always_ff @(posedge clock) begin
-    if (valid_5 & ~pass_5 & (tone_5[1:0] != 2'd3)) begin
-      ps_hold[tone_5[1:0]] <= power_sum_5;
+  // field holding registers, one gate per field
+  for (genvar f = 0; f < 3; f++) begin : g_hold
+    logic        ps_hold_clock;
+    logic        lt_hold_clock;
+    logic [31:0] ps_field;
+    logic [31:0] lt_field;
+
+    clock_gate u_ps_gate (
+      .clock       (clock),
+      .enable      (valid_5 & ~pass_5 & (tone_5[1:0] == 2'(f))),
+      .test_enable (scan_en),
+      .gated_clock (ps_hold_clock)
+    );
+
+    clock_gate u_lt_gate (
+      .clock       (clock),
+      .enable      (valid_7 & pass_7 & (tone_7[1:0] == 2'(f))),
+      .test_enable (scan_en),
+      .gated_clock (lt_hold_clock)
+    );
+
+    always_ff @(posedge ps_hold_clock) begin
+      ps_field <= power_sum_5;
     end
+
+    always_ff @(posedge lt_hold_clock) begin
+      lt_field <= statistic_new;
+    end
+
+    assign ps_hold[f] = ps_field;
+    assign lt_hold[f] = lt_field;
   end
 
-  always_ff @(posedge clock) begin
-    if (valid_7 & pass_7 & (tone_7[1:0] != 2'd3)) begin
-      lt_hold[tone_7[1:0]] <= statistic_new;
-    end
-  end
+  clock_gate u_write_data_gate (
+    .clock       (clock),
+    .enable      (ps_group_end | lt_group_end),
+    .test_enable (scan_en),
+    .gated_clock (write_data_clock)
+  );
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge write_data_clock) begin
     if (ps_group_end) begin
       write_address <= {2'b00, tone_5[7:2]};
       for (int f = 0; f < 4; f++) begin
@@ -636,7 +726,7 @@ module combiner (
           write_data[32*f +: 32] <= 32'd0;
         end
       end
-    end else if (lt_group_end) begin
+    end else begin
       write_address <= {~pass_region, pass_region, tone_7[7:2]};
       for (int f = 0; f < 4; f++) begin
         if (2'(f) == tone_7[1:0]) begin

@@ -8,6 +8,7 @@ module detector #(
 ) (
   input  logic                   clock,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic                   run,
 
   input  logic                   round_info_write,
@@ -366,6 +367,7 @@ module detector #(
   report_fifo #(.WIDTH(65), .DEPTH(FIFO_DEPTH)) u_fifo (
     .clock     (clock),
     .reset     (reset),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data ({push_last, push_data}),
     .pop       (pop),

@@ -352,6 +352,7 @@ module prach #(
   buffer_reader #(.LANES(LANES)) u_reader (
     .clock             (core_clk),
     .reset             (reset_reader),
+    .scan_en           (scan_en),
     .run               (lane_run),
     .frame_start       (frame_start),
     .frame_kind        (frame_kind),
@@ -410,6 +411,7 @@ module prach #(
   detector #(.LANES(LANES)) u_detector (
     .clock                 (core_clk),
     .reset                 (reset_detector),
+    .scan_en               (scan_en),
     .run                   (lane_run),
     .round_info_write      (round_info_write),
     .round_info_half       (round_info_half),

@@ -5,6 +5,7 @@ module report_fifo #(
 ) (
   input  logic                     clock,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -18,9 +19,23 @@ module report_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
 
-  always_ff @(posedge clock) begin
-    if (push)
-      storage[write_pointer] <= push_data;
+  // Each entry has its own clock gate, opened by a push to that entry, because the storage clock
+  // pins were the largest register load in the power report of the workload run.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] data;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (push & (write_pointer == POINTER_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      data <= push_data;
+
+    assign storage[e] = data;
   end
 
   always_ff @(posedge clock) begin

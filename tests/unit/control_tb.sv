@@ -460,6 +460,7 @@ module control_tb;
   buffer_reader #(.LANES(LANES)) u_reader (
     .clock             (core_clock),
     .reset             (core_reset),
+    .scan_en           (1'b0),
     .run               (lane_run),
     .frame_start       (frame_start),
     .frame_kind        (frame_kind),
@@ -486,6 +487,7 @@ module control_tb;
   detector #(.LANES(LANES)) u_detector (
     .clock                 (core_clock),
     .reset                 (core_reset),
+    .scan_en               (1'b0),
     .run                   (lane_run),
     .round_info_write      (round_info_write),
     .round_info_half       (round_info_half),

@@ -11,6 +11,8 @@ mkdir -p "$build"
 verilator --binary --timing --timescale 1ps/1ps -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module control_tb --Mdir "$build" -o control_tb \
   "$rtl/prach_pkg.sv" \
+  "$rtl/clock_gate.sv" \
+  "$root/tests/models/ICGx2_ASAP7_75t_L.sv" \
   "$rtl/sync_bit.sv" \
   "$rtl/reg_port.sv" \
   "$rtl/reg_file.sv" \
