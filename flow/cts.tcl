@@ -54,6 +54,7 @@ foreach {iterm registers} $hung {
 # the register clock slew goes past the limit. Each SRAM gets a buffer of its own beside
 # that leaf buffer, fed from the same net, so that it keeps the latency of its registers.
 set sram_buffers 0
+set sram_feeds {}
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 dict for {leaf iterms} $leaf_of {
   set driver [$leaf getFirstOutput]
@@ -72,6 +73,7 @@ dict for {leaf iterms} $leaf_of {
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
+    lappend sram_feeds $buffer $leaf
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
       $iterm connect $net
@@ -89,6 +91,48 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# SRAM clocks that come early
+# Where the nearest register's leaf hangs higher in the tree than most, the buffer off that
+# leaf's input reaches its SRAM well ahead of the registers. Such a buffer is fed from the
+# leaf net itself, one leaf buffer later.
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  set pin [sta::db_to_sta_pin $clock]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_name [get_property $pin clocks]] eq "core_clk" && [string is double -strict $arrival]
+      && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set later 0
+foreach {buffer leaf} $sram_feeds {
+  set latest {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend latest [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  set early [expr {$mean - [tcl::mathfunc::max {*}$latest]}]
+  if {$early > $sram_clock_early_limit} {
+    set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+    unset_dont_touch $cell
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $leaf
+    set_dont_touch $cell
+    puts [format "SRAM clock buffer %s %.1f ps ahead of the mean register arrival %.1f ps: fed from %s" \
+      [$buffer getName] $early $mean [$leaf getName]]
+    incr later
+  }
+}
+if {$later} {
+  estimate_parasitics -placement
+}
 report_stage cts_built
 
 repair_timing -setup -setup_margin $cts_setup_margin
