@@ -102,6 +102,8 @@ EXPECT_FAILURE := scripts/expect_failure.sh
 
 checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_DEF) $(VIEWS)/prach.lef \
 		$(FINAL_SPEF)
+	CHECK_MISSES=tests/cases/misses_passing.txt $(EXPECT_FAILURE) 'FAIL  core aspect' \
+	  python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) --netlist $(NETLIST)
 	scripts/apply_case.sh tests/cases/floorplan_rotated_macro.sed $(PLACED_DEF) $(SELFTEST)/rotated_macro.def
 	$(EXPECT_FAILURE) 'FAIL  macro orientation' python3 scripts/check_floorplan.py \
 	  --def $(SELFTEST)/rotated_macro.def --floorplan-def $(FLOORPLAN_DEF) --netlist $(NETLIST)

@@ -35,7 +35,7 @@ signoff:
 	$(MAKE) THREADS=8 finish views
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prach
-	$(MAKE) -f checks.mk checks
+	$(MAKE) -k -f checks.mk checks
 
 # the chip's bump points on the M9 straps, for the drop analysis
 power-sources: $(BUILD)/final.def scripts/power_sources.py

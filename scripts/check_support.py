@@ -614,14 +614,43 @@ def simulate(command, log, timeout=900):
 
 # results
 
+MISSES = os.environ.get("CHECK_MISSES") or os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                        "..", "tests", "misses")
+
+
+def listed_misses(check, path=MISSES):
+    """Items of a check that are known to fail, with the reason, from tests/misses."""
+    misses = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not all(fields):
+                raise ReadError(f"{path}:{number}: want check, item and reason between tabs")
+            if fields[0] == check:
+                misses[fields[1]] = fields[2]
+    return misses
+
+
 class Results:
     def __init__(self, check):
         self.check = check
         self.failed = 0
         self.judged = 0
+        self.misses = listed_misses(check)
 
     def judge(self, passed, item, detail):
         self.judged += 1
+        if item in self.misses:
+            # A listed miss still prints its figure, and fails the check once it passes, so
+            # that the list holds exactly what fails.
+            if passed:
+                self.failed += 1
+                print(f"FAIL  {item}: {detail} (listed as a miss in tests/misses, but passes)", flush=True)
+            else:
+                print(f"MISS  {item}: {detail} (listed: {self.misses[item]})", flush=True)
+            return
         self.failed += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {item}: {detail}", flush=True)
 
