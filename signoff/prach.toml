@@ -56,8 +56,8 @@ reason = "scan flops are swapped in and the 16 chains stitched after placement"
 # lockup latches that the scan stitching adds where a chain passes from reg_clk to core_clk
 [[allow]]
 what = "latch"
-names = ["scan_lockup_8", "scan_lockup_9"]
-reason = "lockup latches between the reg_clk and core_clk halves of scan chains 8 and 9"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the reg_clk and core_clk parts of the scan chains that hold both (three chains in run R17), one for each such chain"
 
 # the register map ignores the byte offset and holds no field in the top four data bits
 [[allow]]
