@@ -220,6 +220,50 @@ each lane count have a page of their own (Cells for each lane count).
      - 67.9% of the core
      - 93,422
      - Setup ECO at SS and FF, hold ECO at FF alone: sign-off setup +32.9, hold +6.3
+   * - R16
+     - 2026-12-23
+     - Finish; sign-off power, ir, routing, drc, lvs, grid, slack on a copy
+     - +27.9
+     - 0
+     - +10.2
+     -
+     - 0
+     - 67.9% of the core
+     - 93,516
+     - The kit's own fakeregfile_128x64 view, V4 blocked over its pins: 883 router markers to 0
+   * - R17
+     - 2026-12-23
+     - Finish, whole sign-off S3
+     - +28.2
+     - 0
+     - +8.5
+     -
+     - 0
+     - 67.2% of the core
+     - 91,074 (78,711 synthesized)
+     - Clock gates on register banks for power: 157.4 mW. Own skew over every sink 73.5 ps
+   * - S3
+     - 2026-12-23
+     - Whole sign-off on the layout of R17
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+     - see runs/S3.rst
+   * - R18
+     - 2026-12-23
+     - Finish
+     - +28.4
+     - 0
+     - +10.0
+     -
+     - 0
+     - 67.3% of the core
+     - 91,376
+     - Early SRAM clock fed one leaf later: own skew over every sink 34.6 ps
    * - V1
      - 2026-12-23
      - Views and their check, on a copy of a finished layout

@@ -1,17 +1,17 @@
 name,figure,value
 prach,bench_lanes,2
 prach,bench_occasion_cycles,131072
-prach,cell_area_um2,14503.5
+prach,cell_area_um2,14244.8
 prach,core_area_um2,40157.3
 prach,die_area_um2,41045.5
-prach,excepted_endpoints,400
+prach,excepted_endpoints,402
 prach,exceptions,19
-prach,hold_slack_ns,0.005003
+prach,hold_slack_ns,0.005482
 prach,lane_cycles_per_occasion,262144
 prach,max_delays_ns,17.6667
 prach,period_ns,0.666667
-prach,power_mw,161.893
-prach,setup_slack_ns,0.024291
-prach,synth_cells,81941
-prach,timed_endpoints,65734
-prach,wire_length_um,514218
+prach,power_mw,157.439
+prach,setup_slack_ns,0.030539
+prach,synth_cells,78711
+prach,timed_endpoints,65814
+prach,wire_length_um,509137
