@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place flow cts route eco finish views picture equivalence equivalence-selftest \
+.PHONY: synth floorplan place flow cts route eco finish views picture readme-picture equivalence equivalence-selftest \
 	clean-flow FORCE
 
 synth: $(BUILD)/synth.v
@@ -17,7 +17,7 @@ place: $(BUILD)/detail_place.odb
 flow: place picture
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/detail_route.odb
-eco: $(BUILD)/eco_hold.odb
+eco: $(BUILD)/eco_setup.odb
 finish: $(BUILD)/final.gds
 views: $(BUILD)/views.done
 picture: $(BUILD)/detail_place.png
@@ -53,12 +53,16 @@ $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
 $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
-$(eval $(call layout,eco_setup,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/route.tcl))
-$(eval $(call layout,eco_hold,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))
-$(eval $(call layout,final,$(BUILD)/eco_hold.odb,$(S)/floorplan.tcl $(S)/route.tcl))
+$(eval $(call layout,eco_hold,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/route.tcl))
+$(eval $(call layout,eco_setup,$(BUILD)/eco_hold.odb,flow/eco_common.tcl $(S)/route.tcl))
+$(eval $(call layout,final,$(BUILD)/eco_setup.odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	$(call picture,$*)
+
+# the README's picture of the routed block, 800 px wide
+readme-picture: $(BUILD)/final.png
+	convert $< -resize 800x -colors 128 PNG8:doc/images/prach_layout.png
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	$(merge_gds) $(BUILD)/final.def $@

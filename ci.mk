@@ -1,6 +1,8 @@
 # Continuous integration and sign-off targets. The Makefile includes this file.
 
 SIGNOFF_CONFIG := signoff/prach.toml
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
 .PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks signoff bench
@@ -29,13 +31,14 @@ ci-checks: ci-flow
 
 ci: ci-bench ci-early ci-layout equivalence equivalence-selftest ci-checks
 
-# everything from a clean build folder, then the whole sign-off and the own checks
+# everything from a clean build folder, then the whole sign-off and the own checks, which run
+# whatever the sign-off says
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) THREADS=8 finish views
 	$(MAKE) equivalence
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prach
-	$(MAKE) -k -f checks.mk checks
+	verdict=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach || verdict=$$?; \
+	  $(MAKE) -k -f checks.mk checks || verdict=1; exit $$verdict
 
 # the chip's bump points on the M9 straps, for the drop analysis
 power-sources: $(BUILD)/final.def scripts/power_sources.py

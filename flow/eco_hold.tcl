@@ -1,12 +1,14 @@
-# Hold ECO on the routed database, at FF alone
+# Hold ECO on the routed database, at FF alone, ahead of the setup ECO
 # The port budgets count from the mean clock arrival, which a session with the slow corner
 # loaded as well takes at SS. The sign-off takes it at each corner, and there the input ports
-# come up to 8 ps earlier at FF (run R14), so hold is repaired in a session of FF alone.
+# come up to 8 ps earlier at FF (run R14), so hold is repaired in a session of FF alone. That
+# session cannot see setup at SS, so the setup ECO follows and mends what the hold buffers took
+# (run S4: two hold buffers on the rpt_tready path left setup at +22.3 ps).
 source flow/load.tcl
 source flow/settings/route.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
-load_stage eco_setup FF
+load_stage detail_route FF
 eco_layers
 read_extracted eco_hold_routed
 report_stage eco_hold_routed

@@ -1,9 +1,9 @@
-# Setup ECO on the routed database, at SS and FF in both modes
+# Setup ECO on the routed database, at SS and FF in both modes, after the hold ECO
 source flow/load.tcl
 source flow/settings/route.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
-load_stage detail_route {SS FF}
+load_stage eco_hold {SS FF}
 eco_layers
 read_extracted eco_setup_routed
 report_stage eco_setup_routed

@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 set ::clock_tree_built 1
-load_stage eco_hold {SS FF}
+load_stage eco_setup {SS FF}
 
 check_antennas -report_file $build/final.antenna.rpt
 
