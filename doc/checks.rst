@@ -9,6 +9,12 @@ Each script prints one ``PASS`` or ``FAIL`` line for every item that it judges, 
 failure when any item fails. A missing or cut-off input, an unreadable line or a crash fails the
 check too.
 
+An item that is known to fail is listed in ``tests/misses`` with its reason. It then prints
+``MISS`` with its figure instead of failing the check, and fails the check once it passes, so the
+list holds exactly what fails. One item is listed: the starting utilization of the frozen outline
+(60.8% against 62 +- 1), since the outline was fixed at RTL freeze and the clock gates added later
+for power took 3% of the synthesized cell area away.
+
 The make targets are in ``checks.mk``, and ``make -f checks.mk checks`` runs them all. The
 variables at the top of ``checks.mk`` name each check's inputs by path, so a check can be pointed
 at another stage (for example ``make -f checks.mk check-cells STAGE_DEFS=build/flow/grid.def``).
@@ -155,6 +161,9 @@ of the flow's output under ``build/checks/selftest``, so they follow the current
    * - Case
      - Edit
      - Expected failure
+   * - ``misses_passing.txt``
+     - A list of misses that names an item that passes (``core aspect``)
+     - ``core aspect``
    * - ``floorplan_rotated_macro.sed``
      - The mask memory turned to MX
      - ``macro orientation``

@@ -882,6 +882,19 @@ edge.
 ``reg_rst_n`` takes the same count, with the handshake registers of the register port in place
 of the gate and output stages.
 
+Timing ECO
+----------
+
+Two ECO stages follow detailed routing, each on extracted parasitics. The hold ECO runs in a
+session with FF alone, because the port budgets count from the mean clock arrival, which a
+session with both corners takes at SS, and so reads input port hold up to 10 ps better than the
+sign-off at FF. It repairs hold to 5 ps. The setup ECO then runs at SS and FF in both modes and
+repairs setup to 28 ps, because the flow's extraction reads the excision loop about 5 ps worse
+than the sign-off, and it mends the paths where hold buffers took setup slack. Only new and
+resized cells move, and only their nets are routed again. In run R19 the hold ECO added 319
+buffers and the setup ECO resized 18 cells, and the sign-off read setup +28.4 ps and hold
++9.2 ps.
+
 Vt and sizing
 -------------
 

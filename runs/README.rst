@@ -264,6 +264,28 @@ each lane count have a page of their own (Cells for each lane count).
      - 67.3% of the core
      - 91,376
      - Early SRAM clock fed one leaf later: own skew over every sink 34.6 ps
+   * - S4
+     - 2026-12-23
+     - make signoff from a clean checkout (layout equal to R18)
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+     - see runs/S4.rst
+   * - R19
+     - 2026-12-23
+     - Finish; sign-off slack on a copy
+     - +28.4
+     - 0
+     - +9.3
+     -
+     - 0
+     - 67.3% of the core
+     - 91,374
+     - Hold ECO before the setup ECO: sign-off setup +28.4, hold +9.2
    * - V1
      - 2026-12-23
      - Views and their check, on a copy of a finished layout
