@@ -219,9 +219,10 @@ it. The drop figures are the sign-off's ``ir`` check on run R14 (runs/R14.rst).
      - The bump origin was not stated. With the first VDD bump at (12.5, 12.5) um 20 VDD and
        15 VSS bumps land on the block, and the chip may align its array otherwise.
      - medium
-     - The origin is stated in the specification and the integration notes as an assumption.
-     - Not judged for any other origin
-     - open
+     - The origin is stated in the specification and the integration notes as an assumption,
+       and the array shifted by half a pitch was judged as well.
+     - runs/bumps.rst: 2.92% VDD and 2.10% VSS with the shifted array; S5: 2.28% and 2.50%
+     - closed
    * - PG-6
      - Arithmetic slips: a stack serves two half rows, and the cell path adds up to 14.9 mV,
        not 14.5. The budget spends the whole 3% on the block.
@@ -269,5 +270,6 @@ it. The drop figures are the sign-off's ``ir`` check on run R14 (runs/R14.rst).
        and the wider M6 covers more of the register file pin edges.
      - medium
      - Judged at global route and after detailed routing.
-     - Run R14: 5 M6 tracks over at global route, router clean, sign-off routing and slack (runs/R14.rst)
+     - Runs R14 to R19: at most 5 M6 tracks over at global route, router clean; closing run S5
+       passes routing and slack
      - closed

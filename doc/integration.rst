@@ -58,12 +58,18 @@ a global ``set_timing_derate`` of the same size to cells gets flat timing back, 
 scales cell delays and leaves cell checks alone. The chip must not add a ``-cell_check`` derate
 on ``prach``, or the derate counts twice.
 
-Two points need care when the views are used. The constraints take the port delays against the
-mean arrival of each clock tree through a procedure of the sign-off installation, so a chip
-flow without it must replace those two lines with the latency of the final tree. And the flow
-routes against a copy of the ``fakeregfile_128x64`` abstract whose M4 rails start 96 nm from the
-pin edge instead of 48 nm, while the GDS uses the kit's own layout of that macro. DRC on the
-merged GDS is what confirms the wiring at those pins, and it has not been run.
+The constraints take the port delays against the mean arrival of each clock tree through a
+procedure of the sign-off installation, so a chip flow without it must replace those two lines
+with the latency of the final tree (see Clocks).
+
+Every macro is placed from the kit's own abstract. The kit's ``fakeregfile_128x64`` has its M4
+rails 24 nm behind its pins, so the layout blocks V4 over its pin column and the router enters
+those pins on M4 alone. A memory supplied for the chip must keep the pin and rail geometry of
+that abstract, or the wiring at its pins must be checked again.
+
+Timing through the SRAMs rests on the kit's single typical view of each memory, so every figure
+on a path through a memory is an estimate, at every corner. The block's own timing applies a
+derate of 0.95 early and 1.05 late to cells, and 10% more on the memories.
 
 Pins
 ----
@@ -113,54 +119,90 @@ taken from the LEF.
 Power
 -----
 
-VDD and VSS are brought out as M9 straps, 1.6 um wide at a 24 um pitch for each net, which
-run north to south over the whole core. M8 carries the horizontal mesh under them, and neither
-layer carries signals. The block's IR drop is judged with the chip's bumps on these M9 straps at
-a 50 um pitch for each rail and 2 mW for every SRAM, against 3% of the supply for each rail at
-SS. The drops of the block and of the chip add, so the chip must budget its own drop above the
-M9 pins together with the block's figure. The IR drop has not been run yet, and the SRAM power
-is an estimate because the SRAM views carry none.
+VDD and VSS are brought out as M9 straps, 2.0 um wide, alternating, with one strap of each net
+every 6.4 um, which run north to south over the whole core. M8 carries the horizontal mesh under
+them, and neither layer carries signals. The chip's bumps land directly on these straps.
+
+The block's static IR drop is judged at SS on the workload (run S5, 157.7 mW) against 3% of
+the supply for each rail, under the assumptions below. The chip must keep to them, or judge the
+drop again with its own bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value
+   * - Bump pitch
+     - 50 um for each rail, in both directions
+   * - Bump origin
+     - First VDD bump at (12.5, 12.5) um and first VSS bump at (37.5, 37.5) um from the die's lower
+       left corner, so that 20 VDD and 15 VSS bumps land on the block
+   * - Bump pad
+     - A 16 um square landing pad centred on each bump site, touching every M9 strap of its rail
+       under it. The pad and the bump add no resistance
+   * - SRAM power
+     - The Liberty power of each memory plus 2 mW, because the memory views carry only clock energy
+
+.. list-table:: Static IR drop of the block, run S5
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.63 V
+     - Where
+   * - VDD
+     - 14.3 mV
+     - 2.28%
+     - A clock buffer in front of lane 1's 32x46 delay line (142.5, 16.5)
+   * - VSS
+     - 15.8 mV
+     - 2.50%
+     - Lane 1's 32x46 delay line (147.2, 8.9)
+
+With the bump array shifted by half a pitch (VDD first at 37.5 um) the drop is 2.92% on VDD and
+2.10% on VSS (runs/bumps.rst). The drops of the block and of the chip add, so the chip must
+budget its own drop above the M9 straps together with these figures. The block's budget (specification, Power grid) spends the
+whole 3% inside the block.
 
 M7 bands
 --------
 
 The chip may route over the block on M7 only inside four north-south bands, which run the full
-die height. Inside them the block has no metal on M7. The block's own layout carries an M7
-routing obstruction over each band, but the LEF view turns that round: its M7 obstruction covers
-the whole die except the bands, so that the chip's router uses the bands and nothing else on M7.
-Outside them M7 holds the block's own signals and its strap pairs. In the layout of run V1 the
-bands start at x 148.528, 174.298, 200.068 and 225.838 um and are 20.672 um wide, and the LEF of a
-build gives their current places.
+die height. Inside them the block has no metal on M7 and no via to it. The block's own layout
+carries an M7 routing obstruction over each band, but the LEF view turns that round: its M7
+obstruction covers the whole die except the bands, so that the chip's router uses the bands and
+nothing else on M7. Outside them M7 holds the block's own signals and its power straps.
 
-.. list-table:: M7 bands in run R4, die coordinates
+.. list-table:: M7 bands, die coordinates
    :header-rows: 1
 
    * - Band
      - West edge
      - Width
    * - 0
-     - 126.4 um
-     - 20.48 um
+     - 148.528 um
+     - 20.672 um
    * - 1
-     - 159.5 um
-     - 20.48 um
+     - 174.298 um
+     - 20.672 um
    * - 2
-     - 192.6 um
-     - 20.48 um
+     - 200.068 um
+     - 20.672 um
    * - 3
-     - 225.7 um
-     - 20.48 um
+     - 225.838 um
+     - 20.672 um
 
-Together they are 81.92 um wide, 33.1% of the die width of run R2, just short of the third that
-the chip was promised. Until the bands are widened the chip should plan on this figure. The
-band places follow the outline, so they move if the outline moves before it is frozen.
+Together they are 82.688 um wide, 33.4% of the die width of 247.590 um. The outline is frozen, so
+the bands stay where they are.
 
 Clocks
 ------
 
-Each clock pin drives one tree inside the block. The latencies below come from run R5 at SS with
-placement parasitics. The Liberty models will carry the latencies of the final tree once the
-views are built.
+Each clock pin drives one tree inside the block. ``core_clk`` reaches every register, the 44
+clock gates and the 22 memory clock pins, and ``reg_clk`` has a small tree near its registers.
+The figures below are the sign-off's on run S5. The Liberty views carry each corner's
+clock latency in their arcs, so the chip balances its clocks against those arcs and not against
+a separate latency figure.
 
 .. list-table::
    :header-rows: 1
@@ -168,18 +210,18 @@ views are built.
    * - Clock
      - Function mode
      - Shift mode
-     - Sinks
-     - Latency in run R5
+     - Latency at the registers
+     - Skew
    * - ``core_clk``
      - 666.667 ps
      - 10 ns
-     - 15,617
-     - 247 to 262 ps
+     - 233, 174 and 141 ps mean at SS, TT and FF
+     - 31.7 ps over the registers; 34.6 ps at SS over every sink, SRAM pins included (own check)
    * - ``reg_clk``
      - 5 ns, asynchronous to ``core_clk``
      - 10 ns
-     - 94
-     - 108 to 110 ps
+     - 76, 57 and 46 ps mean at SS, TT and FF
+     -
 
 The two clocks are asynchronous. Every path between them goes through a three-stage
 synchronizer and is bounded to one core period in the constraints, so the chip needs no
@@ -223,33 +265,40 @@ without a hold check.
 Resets and register port
 ------------------------
 
-Each reset is active low, asserts asynchronously and must be held for at least 8 cycles of its
-own clock. A reset of one domain alone does not disturb the other. While the core is in reset
-``ing_tready`` and ``rpt_tvalid`` are low and register requests wait. The register port is a
-four-phase request and acknowledge handshake on ``reg_clk``. The full rules, the register map
-and the outcome of every case where requests meet are in the interface specification (Register
-port, When requests meet and Resets).
+Each reset is active low and asserts asynchronously. ``core_rst_n`` must be held for at least 8
+``core_clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles, enough for the three
+synchronizer stages, the two stages of the reset tree, the clock gates and the output stages. A
+reset of one domain alone clears that domain and does not disturb the other. While the core is
+in reset ``ing_tready`` and ``rpt_tvalid`` are low, register requests wait and are performed
+once the core reset has ended, and every occasion in progress is lost. While the register port
+is in reset ``reg_ack`` is low. The register port is a four-phase request and acknowledge
+handshake on ``reg_clk``. The full rules, the register map and the outcome of every case where
+requests meet are in the interface specification (Register port, When requests meet and
+Resets).
 
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of equal length within
-one flop (980 or 981 flops in run R2). Chains that pass from ``reg_clk`` to ``core_clk`` flops
-hold a lockup latch at the change. ``scan_en`` high selects the scan inputs and opens every
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 988 or 989 flops each
+(15,819 scan flops, run S5). The ``scan_in`` and ``scan_out`` pins lie on the south edge in 16
+equal slices, ``scan_in[0]`` and ``scan_out[0]`` at the west. The three chains that pass from
+``reg_clk`` to ``core_clk`` flops hold a lockup latch (``DLLx1``) at the change, and no chain
+ends on a synchronizer's first stage. ``scan_en`` high selects the scan inputs and opens every
 clock gate, and it must be held low in function mode. Shift runs both clocks at 100 MHz. The
 flops are ``SDFH`` cells, whose only output is inverted, so the polarity at ``scan_out[i]``
-depends on the chain's length and on any inverters that repair put in it. The chain order of a run is written to ``scan_chains.txt`` in the build folder, and the
-netlist view holds the same chains. The two reset synchronizers and the clock gates are
-not scanned.
+depends on the chain's length and on any inverters that repair put in it. The chain order of a
+build is written to ``scan_chains.txt`` in the build folder, and the netlist view holds the same
+chains. The two reset synchronizers and the clock gates are not scanned. The project's own scan
+shift simulation flushes every chain on the final netlist.
 
-Open items
-----------
+What was not checked
+--------------------
 
-The sign-off misses that stand at any time are listed with their figures in
-``signoff/pending``, which is the list to read. These were open at run R5:
+* The block's drop with any other bump map than the two alignments above, and dynamic drop.
+* The chip-level timing with these views. No chip flow has read them.
+* DRC and LVS of the merged GDS with the memories' real layouts, which the kit does not have.
+  The sign-off traced the GDS's metal to the memories' LEF pins.
+* Antenna rules, which ASAP7 does not define.
 
-* The views, the GDS and the extracted parasitics have not been built.
-* Routing, the sign-off timing, DRC, LVS and the IR drop have not been run.
-* The M7 bands cover 33.1% of the die width instead of a third.
-* The ingest pins are not kept south of the statistics and mask memories.
-* The clock trunks are routed with the default width and spacing.
+The sign-off items that still fail, if any, are listed with their figures in ``signoff/pending``,
+and the README gives the state of the release.

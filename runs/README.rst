@@ -286,6 +286,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 67.3% of the core
      - 91,374
      - Hold ECO before the setup ECO: sign-off setup +28.4, hold +9.2
+   * - S5
+     - 2026-12-23
+     - Closing run: make signoff from a clean checkout (layout equal to R19)
+     - +28.4 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     -
+     - 0
+     - 67.3% of the core
+     - 91,374 (78,711 synthesized)
+     - SIGNOFF PASS, every own check passes (runs/S5.rst)
    * - V1
      - 2026-12-23
      - Views and their check, on a copy of a finished layout

@@ -1,17 +1,17 @@
 name,figure,value
 prach,bench_lanes,2
 prach,bench_occasion_cycles,131072
-prach,cell_area_um2,14244.8
+prach,cell_area_um2,14271.1
 prach,core_area_um2,40157.3
 prach,die_area_um2,41045.5
 prach,excepted_endpoints,402
 prach,exceptions,19
-prach,hold_slack_ns,0.005482
+prach,hold_slack_ns,0.009201
 prach,lane_cycles_per_occasion,262144
 prach,max_delays_ns,17.6667
 prach,period_ns,0.666667
-prach,power_mw,157.439
-prach,setup_slack_ns,0.030539
+prach,power_mw,157.72
+prach,setup_slack_ns,0.028381
 prach,synth_cells,78711
 prach,timed_endpoints,65814
-prach,wire_length_um,509137
+prach,wire_length_um,513226
