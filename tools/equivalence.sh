@@ -138,9 +138,18 @@ if ! echo "$(cat "$work/netlist.sha256")  $netlist" | sha256sum --check --status
   fail "$netlist changed during the check, run it again"
 fi
 
+# eqcheck may end a real difference as exit 2, with a difference found but no trace to a port.
+# The swapped gate then still fails the check, which is what this case asks, but only if
+# eqcheck ran to its verdict and says that it found a difference.
 if [ $swap_one_gate = 1 ]; then
-  [ $status = 1 ] || fail "the netlist with one gate's inputs swapped gave exit $status, not 1"
-  echo "equivalence: the check found the swapped gate, as it must"
+  if [ $status = 1 ]; then
+    echo "equivalence: the check found the swapped gate, as it must"
+  elif [ $status = 2 ] && grep -q 'Found difference' "$work/eqcheck.out" \
+      && grep -q 'Verdict: INCONCLUSIVE' "$work/eqcheck.out"; then
+    echo "equivalence: the check fails on the swapped gate: a difference found, no trace (exit 2)"
+  else
+    fail "the netlist with one gate's inputs swapped gave exit $status without a difference found"
+  fi
 else
   [ $status = 0 ] || fail "$netlist is not proved equal to the RTL (exit $status)"
   echo "equivalence: PASS"
