@@ -241,9 +241,9 @@ it. The drop figures are the sign-off's ``ir`` check on run R14 (runs/R14.rst).
      - The V5 to V7 arrays keep their cut spacing by 1 nm, and the sign-off's DRC drew 85 of
        425 windows.
      - medium
-     - DRC over every window once the layout is final.
-     - ``drc`` with further seeds (runs/DRC.rst)
-     - open
+     - DRC with further seeds once the layout was final.
+     - ``drc`` with 15 further seeds (runs/DRC.rst): 323 of 425 windows checked, all clean
+     - open: 102 windows not checked
    * - PG-9
      - The count of M7 pairs west of the bands left out the first strap's offset, so another
        band start could put a pair up to 0.6 um into the first band.

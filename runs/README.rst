@@ -297,6 +297,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 67.3% of the core
      - 91,374 (78,711 synthesized)
      - SIGNOFF PASS, every own check passes (runs/S5.rst)
+   * - DRC
+     - 2026-12-23
+     - Sign-off drc with 15 further seeds on the layout of R19
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     -
+     - 323 of 425 windows checked, all clean (runs/DRC.rst)
    * - V1
      - 2026-12-23
      - Views and their check, on a copy of a finished layout

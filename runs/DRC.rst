@@ -1,0 +1,44 @@
+DRC over more of the die
+========================
+
+The sign-off's ``drc`` check cuts the die into 425 windows of about 10 um (25 columns by 17
+rows) and runs the deck on 85 of them, drawn with a weight on the windows that hold the most
+signal wires. ``--seed`` draws again. On the layout of R19, which the closing run S5 rebuilt
+byte for byte, we ran
+
+    signoff run signoff/prach.toml --only drc --seed N -D layout=build/snap_r19 -j 3 --out build/signoff-drc-N
+
+for the seeds 1 to 6, 21 to 23, 31 to 33 and 41 to 43 (15 runs, three or four side by side, each
+10 to 20 minutes), beside the default draw of S5. Each run passed, with no judged marker; the
+markers of the rules that stock blocks break too are left out by the check itself (about 110,000
+a run). ``scripts/drc_windows.py`` finds the window of each cut from its small shapes and
+counts the windows covered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Windows checked
+   * - S5 (default draw)
+     - 85
+   * - and seeds 1, 2
+     - 194
+   * - and seeds 21 to 23, 3
+     - 274
+   * - and seeds 31 to 33, 4, 41 to 43, 5, 6
+     - 323
+
+323 of the 425 windows have been checked at least once, and none holds a judged marker. The
+draw favours wires, so each further seed added fewer new windows (the last one a single window),
+and the run was stopped there for time. Not checked are 102 windows, 83 of them in rows 8 to
+16, the north half, where the buffer row's SRAMs stand and few signal wires run. Seeds 7, 24, 34 and 44 were stopped unfinished and are not counted. The windows not checked
+(column, row from the south-west, 0-based):
+
+    0,8 0,9 0,10 0,11 0,12 0,13 0,14 0,15 0,16 1,9 1,10 1,16 3,8 3,9 3,10 3,11 3,12 3,14 3,15 
+    3,16 4,9 4,10 4,11 4,12 4,13 4,14 4,15 4,16 6,9 6,10 6,11 6,12 6,13 7,0 7,6 7,9 7,10 7,11 
+    7,12 7,13 7,14 7,15 7,16 8,9 8,10 8,11 8,12 8,14 8,15 8,16 10,12 11,0 11,1 11,2 11,5 11,6 
+    11,8 11,9 11,10 11,13 11,15 11,16 12,9 12,10 12,11 12,12 12,13 12,14 12,15 12,16 13,9 13,10 
+    13,11 13,12 13,13 13,14 13,16 14,10 15,10 15,13 15,14 15,15 15,16 16,9 16,10 16,11 16,13 
+    16,14 16,15 16,16 20,9 21,1 21,2 21,3 21,6 21,7 21,8 22,0 22,1 22,3 24,15 24,16
+
+Every window checked at least once was the aim. It stands open for these 102 windows.

@@ -36,7 +36,7 @@ The figures below come from the closing run S5, `make signoff` from a clean chec
 | SLVT share | at most 32% of cells | 8.6% | S5 |
 | Outline | 3:2, die area at most 41,046 um2 | die 247.590 x 165.780 um (41,045 um2), 67.3% final | S5 |
 | M7 | bands for the chip's buses over a third of the width | four bands of 20.672 um, 33.4% of the die width | S5 |
-| Router and DRC | no violation | 0 router markers; DRC clean on {DRC_WINDOWS} of 425 windows | S5, DRC |
+| Router and DRC | no violation | 0 router markers; DRC clean on 323 of 425 windows (16 draws) | S5, DRC |
 | LVS | clean | no open or short | S5 |
 | Static IR drop | 3% per rail at SS, bumps as 16 um pads at 50 um | 2.28% VDD, 2.50% VSS | S5 |
 | Throughput | `occasion_cycles * lanes` at most 264,765 | 131,072 x 2 = 262,144 | S5 |
@@ -48,8 +48,9 @@ The figures below come from the closing run S5, `make signoff` from a clean chec
 What was judged on less than the whole, or is listed as a miss:
 
 - DRC: the sign-off draws 85 of the die's 425 windows, weighted towards those with the most
-  wires. Further draws (`--seed`) on the same layout brought the windows checked to
-  {DRC_WINDOWS} of 425 (`runs/DRC.rst`); the rest were not checked.
+  wires. Fifteen further draws (`--seed`) on the same layout brought the windows checked to
+  323 of 425, all clean (`runs/DRC.rst`); the other 102, mostly over the buffer row's SRAMs, were
+  not checked. This is the one open item of the release.
 - The own floorplan check lists one miss (`tests/misses`): the outline was frozen at RTL freeze
   at 62% starting utilization, and the later clock gates for power shrank the netlist, so the
   frozen core starts at 60.8% against 62 +- 1.
@@ -66,7 +67,7 @@ Release 1.0 is commit `6a24ee6`, tagged `v1.0`. `make signoff` from a clean chec
 rebuilds the layout, the hand-off views and every figure above. `make views` writes the hand-off
 views into `build/flow/views`: the merged GDS, the LEF with the M7 bands open, Liberty and SPEF at
 SS, TT and FF, the netlist with the scan chains, and the SDC of both modes. `doc/integration.rst`
-describes them for the chip team. `signoff run signoff/prach.toml --release` on the same build is recorded in `runs/S5.rst`.
+describes them for the chip team. `signoff run signoff/prach.toml --release` on the same build gave `SIGNOFF PASS` (`runs/S5.rst`).
 
 ## Building
 
