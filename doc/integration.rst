@@ -299,6 +299,8 @@ What was not checked
 * DRC and LVS of the merged GDS with the memories' real layouts, which the kit does not have.
   The sign-off traced the GDS's metal to the memories' LEF pins.
 * Antenna rules, which ASAP7 does not define.
+* DRC in 102 of the die's 425 windows of 10 um, most of them over the buffer row's SRAMs. The
+  other 323 were checked and are clean (runs/DRC.rst).
 
 The sign-off items that still fail, if any, are listed with their figures in ``signoff/pending``,
 and the README gives the state of the release.
