@@ -65,10 +65,9 @@ What was judged on less than the whole, or is listed as a miss:
 
 Release 1.0 is the commit tagged `v1.0`. Its figures come from the closing run S5 on commit
 `6a24ee6`; the commits since change only documents, run records and the equivalence self-test
-(tools/README.rst), none of which the layout or the sign-off reads, so `make signoff` from a
-clean checkout of the release rebuilds the same layout, the hand-off views and every figure
-above. `make views` writes the hand-off
-views into `build/flow/views`: the merged GDS, the LEF with the M7 bands open, Liberty and SPEF at
+(tools/README.rst), and `runs/signoff.csv` holds S5's recorded figures. None of them feeds the
+layout, so `make signoff` from a clean checkout of the release rebuilds the same layout, the
+hand-off views and every figure above. `make views` writes the hand-off views into `build/flow/views`: the merged GDS, the LEF with the M7 bands open, Liberty and SPEF at
 SS, TT and FF, the netlist with the scan chains, and the SDC of both modes. `doc/integration.rst`
 describes them for the chip team. `signoff run signoff/prach.toml --release` on the same build gave `SIGNOFF PASS` (`runs/S5.rst`).
 
