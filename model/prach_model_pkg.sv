@@ -19,6 +19,7 @@ package prach_model_pkg;
     int m;
     int b;
     int stat_shift;
+    int stat_hold;
     int m_init;
     int root_count;
     int root_base;
@@ -54,7 +55,8 @@ package prach_model_pkg;
     //   new(lane_count)                 lanes only feed round_count()
     //   core_reset()                    statistic history, occasion in progress, ingest state,
     //                                   register fields and sequence_errors back to reset
-    //   set_excision(m, b, stat_shift)  register writes, truncated to the field and clamped as
+    //   set_excision(m, b, stat_shift, stat_hold)
+    //                                   register writes, truncated to the field and clamped as
     //   set_threshold_init(m_init)      the register file does; the fields in effect at an
     //   set_roots(root_count, root_base)  occasion's first beat are the ones it uses
     //   set_detector(window_log, threshold)
@@ -162,6 +164,7 @@ package prach_model_pkg;
       fields.m = 2;
       fields.b = 3;
       fields.stat_shift = 3;
+      fields.stat_hold = 0;
       fields.m_init = 'h0100000;
       fields.root_count = 64;
       fields.root_base = 1;
@@ -176,10 +179,11 @@ package prach_model_pkg;
     endfunction
 
     // register fields
-    function void set_excision(int m, int b, int stat_shift);
+    function void set_excision(int m, int b, int stat_shift, int stat_hold = 0);
       fields.m = m & 7;
       fields.b = b & 7;
       fields.stat_shift = stat_shift & 7;
+      fields.stat_hold = stat_hold & 1;
     endfunction
 
     function void set_threshold_init(int m_init);
@@ -340,11 +344,11 @@ package prach_model_pkg;
       coherent_i = entry_i;
       coherent_q = entry_q;
 
-      // long-term statistic
+      // long-term statistic, held only once it has been written
       for (int t = 0; t < TONES; t++) begin
         power_sum[t] = power_accumulator[t];
         if (first_occasion) statistic[t] = power_sum[t];
-        else statistic[t] = statistic[t] - (statistic[t] >> shift) + (power_sum[t] >> shift);
+        else if (snapshot.stat_hold == 0) statistic[t] = statistic[t] - (statistic[t] >> shift) + (power_sum[t] >> shift);
         if (statistic[t] >= (longint'(1) << 32)) note_width("statistic");
       end
       first_occasion = 0;

@@ -1,7 +1,8 @@
 // Combiner. It adds the 12 repetitions of every bin into the fill half of the coherent buffer, and
 // the bin powers of all symbols and beams into per-tone power sums in the statistics memory. In the
 // last beam it blends each tone's power sum into the long-term statistic, writes the spare region
-// and hands the new statistic to the excision unit in tone order. Beats arrive in order from the
+// and hands the new statistic to the excision unit in tone order. An occasion that holds the
+// statistic hands on the current one and writes neither region. Beats arrive in order from the
 // ingest, and we never stall an occasion once it has started.
 module combiner (
   input  logic              clock,
@@ -27,6 +28,7 @@ module combiner (
   output logic              fill_complete,
   output logic [7:0]        fill_occasion,
   input  logic [2:0]        stat_shift,
+  input  logic              stat_hold,
 
   output logic [2:0]        buffer_ce,
   output logic [2:0]        buffer_we,
@@ -68,6 +70,8 @@ module combiner (
   logic        pass_region;
   logic        snapshot_load;
   logic [2:0]  shift_amount;
+  logic        hold_requested;
+  logic        pass_hold;
   logic [END_DELAY-1:0] complete_delay;
   logic [END_DELAY-1:0] abort_delay;
 
@@ -260,6 +264,7 @@ module combiner (
   always_ff @(posedge clock) begin
     if (snapshot_load) begin
       shift_amount <= stat_shift;
+      hold_requested <= stat_hold;
     end
   end
 
@@ -270,7 +275,9 @@ module combiner (
       region <= 1'b0;
     end else if (last_beat) begin
       first_occasion <= 1'b0;
-      region <= ~region;
+      if (~pass_hold) begin
+        region <= ~region;
+      end
     end
   end
 
@@ -288,6 +295,16 @@ module combiner (
     if (take_data & last_beam & (beat_tone == 8'd0)) begin
       pass_first <= first_occasion;
       pass_region <= region;
+    end
+  end
+
+  // A held pass hands on L' = L and writes no region. The first completed occasion after a
+  // reset never holds, so the statistic is written before any pass reads it.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pass_hold <= 1'b0;
+    end else if (take_data & last_beam & (beat_tone == 8'd0)) begin
+      pass_hold <= hold_requested & ~first_occasion;
     end
   end
 
@@ -654,13 +671,14 @@ module combiner (
   always_ff @(posedge clock) begin
     power_sum_5 <= power_sum;
     lt_keep_5 <= lt_select;
-    lt_shift_5 <= lt_select >> shift_amount;
+    lt_shift_5 <= pass_hold ? 32'd0 : lt_select >> shift_amount;
     power_sum_6 <= power_sum_5;
-    power_shift_6 <= power_sum_5 >> shift_amount;
+    power_shift_6 <= pass_hold ? 32'd0 : power_sum_5 >> shift_amount;
     lt_difference_6 <= lt_keep_5 - lt_shift_5;
   end
 
-  // L' = L - (L >> a) + (P >> a), or P for the first completed occasion
+  // L' = L - (L >> a) + (P >> a), or P for the first completed occasion; a held pass has both
+  // shifted terms at zero, so L' = L
   always_ff @(posedge clock) begin
     if (pass_first) begin
       statistic_new <= power_sum_6;
@@ -672,7 +690,7 @@ module combiner (
   // Power sum and statistic words are assembled field by field and written at the group's last
   // tone. Field 3 of word 34 has no tone and is written as zero.
   assign ps_group_end = valid_5 & ~pass_5 & ((tone_5[1:0] == 2'd3) | (tone_5 == LAST_TONE));
-  assign lt_group_end = valid_7 & pass_7 & ((tone_7[1:0] == 2'd3) | (tone_7 == LAST_TONE));
+  assign lt_group_end = valid_7 & pass_7 & ~pass_hold & ((tone_7[1:0] == 2'd3) | (tone_7 == LAST_TONE));
 
   // field holding registers, one gate per field
   for (genvar f = 0; f < 3; f++) begin : g_hold

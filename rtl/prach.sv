@@ -123,6 +123,7 @@ module prach #(
   logic        fill_complete;
   logic [7:0]  fill_occasion;
   logic [2:0]  fill_stat_shift;
+  logic        fill_stat_hold;
   logic [2:0]  fill_m;
   logic [2:0]  fill_b;
   logic [27:0] fill_m_init;
@@ -162,6 +163,7 @@ module prach #(
     .fill_complete  (fill_complete),
     .fill_occasion  (fill_occasion),
     .stat_shift     (fill_stat_shift),
+    .stat_hold      (fill_stat_hold),
     .buffer_ce      (buffer_fill_ce),
     .buffer_we      (buffer_fill_we),
     .buffer_addr    (buffer_fill_addr),
@@ -237,6 +239,7 @@ module prach #(
   logic [2:0]  config_m;
   logic [2:0]  config_b;
   logic [2:0]  config_stat_shift;
+  logic        config_stat_hold;
   logic [27:0] config_m_init;
   logic [6:0]  config_root_count;
   logic [7:0]  config_root_base;
@@ -299,6 +302,7 @@ module prach #(
     .config_m              (config_m),
     .config_b              (config_b),
     .config_stat_shift     (config_stat_shift),
+    .config_stat_hold      (config_stat_hold),
     .config_m_init         (config_m_init),
     .config_root_count     (config_root_count),
     .config_root_base      (config_root_base),
@@ -311,6 +315,7 @@ module prach #(
     .fill_complete         (fill_complete),
     .fill_occasion         (fill_occasion),
     .fill_stat_shift       (fill_stat_shift),
+    .fill_stat_hold        (fill_stat_hold),
     .fill_m                (fill_m),
     .fill_b                (fill_b),
     .fill_m_init           (fill_m_init),
@@ -475,6 +480,7 @@ module prach #(
     .config_m           (config_m),
     .config_b           (config_b),
     .config_stat_shift  (config_stat_shift),
+    .config_stat_hold   (config_stat_hold),
     .config_m_init      (config_m_init),
     .config_root_count  (config_root_count),
     .config_root_base   (config_root_base),

@@ -18,6 +18,7 @@ module reg_file #(
   output logic [2:0]  config_m,
   output logic [2:0]  config_b,
   output logic [2:0]  config_stat_shift,
+  output logic        config_stat_hold,
   output logic [27:0] config_m_init,
   output logic [6:0]  config_root_count,
   output logic [7:0]  config_root_base,
@@ -123,6 +124,7 @@ module reg_file #(
       config_m <= 3'd2;
       config_b <= 3'd3;
       config_stat_shift <= 3'd3;
+      config_stat_hold <= 1'b0;
       config_m_init <= 28'h0100000;
       config_root_count <= 7'd64;
       config_root_base <= 8'd1;
@@ -134,6 +136,7 @@ module reg_file #(
           config_m <= sampled_wdata[2:0];
           config_b <= sampled_wdata[6:4];
           config_stat_shift <= sampled_wdata[10:8];
+          config_stat_hold <= sampled_wdata[12];
         end
         WORD_THRESHOLD_INIT: config_m_init <= sampled_wdata[27:0];
         WORD_ROOT_CONFIG: begin
@@ -193,8 +196,9 @@ module reg_file #(
   always_comb begin
     read_value = 32'd0;
     case (sampled_word)
-      WORD_CAPABILITY: read_value = {16'd0, 8'd1, 8'(LANES)};
-      WORD_EXCISION_CONFIG: read_value = {21'd0, config_stat_shift, 1'b0, config_b, 1'b0, config_m};
+      WORD_CAPABILITY: read_value = {16'd0, 8'd2, 8'(LANES)};
+      WORD_EXCISION_CONFIG: read_value = {19'd0, config_stat_hold, 1'b0, config_stat_shift, 1'b0, config_b, 1'b0,
+                                            config_m};
       WORD_THRESHOLD_INIT: read_value = {4'd0, config_m_init};
       WORD_ROOT_CONFIG: read_value = {16'd0, config_root_base, 1'b0, config_root_count};
       WORD_DETECTOR_CONFIG: read_value = {28'd0, config_window_log};

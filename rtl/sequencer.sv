@@ -12,6 +12,7 @@ module sequencer #(
   input  logic [2:0]                 config_m,
   input  logic [2:0]                 config_b,
   input  logic [2:0]                 config_stat_shift,
+  input  logic                       config_stat_hold,
   input  logic [27:0]                config_m_init,
   input  logic [6:0]                 config_root_count,
   input  logic [7:0]                 config_root_base,
@@ -25,6 +26,7 @@ module sequencer #(
   input  logic                       fill_complete,
   input  logic [7:0]                 fill_occasion,
   output logic [2:0]                 fill_stat_shift,
+  output logic                       fill_stat_hold,
   output logic [2:0]                 fill_m,
   output logic [2:0]                 fill_b,
   output logic [27:0]                fill_m_init,
@@ -115,6 +117,7 @@ module sequencer #(
   logic [1:0][2:0]  snapshot_m;
   logic [1:0][2:0]  snapshot_b;
   logic [1:0][2:0]  snapshot_stat_shift;
+  logic [1:0]       snapshot_stat_hold;
   logic [1:0][27:0] snapshot_m_init;
   logic [1:0][6:0]  snapshot_root_count;
   logic [1:0][7:0]  snapshot_root_base;
@@ -175,6 +178,7 @@ module sequencer #(
   // fill side
   assign fill_available = (half_state[fill_half] == HALF_EMPTY) | (half_state[fill_half] == HALF_FILLING);
   assign fill_stat_shift = snapshot_stat_shift[fill_half];
+  assign fill_stat_hold = snapshot_stat_hold[fill_half];
   assign fill_m = snapshot_m[fill_half];
   assign fill_b = snapshot_b[fill_half];
   assign fill_m_init = snapshot_m_init[fill_half];
@@ -214,6 +218,7 @@ module sequencer #(
         snapshot_m[h] <= 3'd2;
         snapshot_b[h] <= 3'd3;
         snapshot_stat_shift[h] <= 3'd3;
+        snapshot_stat_hold[h] <= 1'b0;
         snapshot_m_init[h] <= 28'h0100000;
         snapshot_root_count[h] <= 7'd64;
         snapshot_root_base[h] <= 8'd1;
@@ -224,6 +229,7 @@ module sequencer #(
         snapshot_m[h] <= config_m;
         snapshot_b[h] <= config_b;
         snapshot_stat_shift[h] <= config_stat_shift;
+        snapshot_stat_hold[h] <= config_stat_hold;
         snapshot_m_init[h] <= config_m_init;
         snapshot_root_count[h] <= config_root_count;
         snapshot_root_base[h] <= config_root_base;

@@ -30,7 +30,8 @@ runs="+test=workload
 +test=reset_core
 +test=reset_port
 +test=backpressure +seed=1
-+test=backpressure +seed=2"
++test=backpressure +seed=2
++test=stat_hold"
 
 rtl="rtl/prach_pkg.sv $(ls rtl/*.sv | grep -v 'rtl/prach_pkg.sv') $(ls rtl/models/*.sv)"
 

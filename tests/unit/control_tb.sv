@@ -45,6 +45,7 @@ module control_tb;
   logic [2:0]  file_m;
   logic [2:0]  file_b;
   logic [2:0]  file_stat_shift;
+  logic        file_stat_hold;
   logic [27:0] file_m_init;
   logic [6:0]  file_root_count;
   logic [7:0]  file_root_base;
@@ -94,6 +95,7 @@ module control_tb;
     .config_m           (file_m),
     .config_b           (file_b),
     .config_stat_shift  (file_stat_shift),
+    .config_stat_hold   (file_stat_hold),
     .config_m_init      (file_m_init),
     .config_root_count  (file_root_count),
     .config_root_base   (file_root_base),
@@ -193,7 +195,7 @@ module control_tb;
     int requests_before;
 
     // reset values
-    reg_expect(16'h0000, 32'h0000_0100 | LANES);
+    reg_expect(16'h0000, 32'h0000_0200 | LANES);
     reg_expect(16'h0004, 32'h0000_0332);
     reg_expect(16'h0008, 32'h0010_0000);
     reg_expect(16'h000C, 32'h0000_0140);
@@ -207,8 +209,8 @@ module control_tb;
 
     // writes, unused bits and ignored address bits
     reg_write_word(16'h0004, 32'hFFFF_F765);
-    reg_expect(16'h0004, 32'h0000_0765);
-    if (file_m !== 3'd5 || file_b !== 3'd6 || file_stat_shift !== 3'd7)
+    reg_expect(16'h0004, 32'h0000_1765);
+    if (file_m !== 3'd5 || file_b !== 3'd6 || file_stat_shift !== 3'd7 || file_stat_hold !== 1'b1)
       fail("EXCISION_CONFIG outputs");
     reg_write_word(16'h000B, 32'hFFFF_FFFF);
     reg_expect(16'h0008, 32'h0FFF_FFFF);
@@ -217,7 +219,7 @@ module control_tb;
     reg_write_word(16'h0030, 32'h1234_5678);
     reg_expect(16'h0030, 32'h0);
     reg_write_word(16'h0000, 32'h1234_5678);
-    reg_expect(16'h0000, 32'h0000_0100 | LANES);
+    reg_expect(16'h0000, 32'h0000_0200 | LANES);
 
     // clamping
     reg_write_word(16'h000C, 32'h0000_0000);
@@ -311,7 +313,7 @@ module control_tb;
     if (reg_ack)
       fail("acknowledge during a port reset");
     port_reset = 1'b0;
-    reg_expect(16'h0000, 32'h0000_0100 | LANES);
+    reg_expect(16'h0000, 32'h0000_0200 | LANES);
     reg_write_word(16'h0010, 32'h0000_0004);
     reg_expect(16'h0010, 32'h0000_0004);
   endtask
@@ -325,6 +327,7 @@ module control_tb;
   logic [2:0]  config_m = 3'd2;
   logic [2:0]  config_b = 3'd3;
   logic [2:0]  config_stat_shift = 3'd3;
+  logic        config_stat_hold = 1'b0;
   logic [27:0] config_m_init = 28'h0100000;
   logic [6:0]  config_root_count = 7'd64;
   logic [7:0]  config_root_base = 8'd1;
@@ -338,6 +341,7 @@ module control_tb;
   logic        fill_complete = 1'b0;
   logic [7:0]  fill_occasion = 8'd0;
   logic [2:0]  fill_stat_shift;
+  logic        fill_stat_hold;
   logic [2:0]  fill_m;
   logic [2:0]  fill_b;
   logic [27:0] fill_m_init;
@@ -407,6 +411,7 @@ module control_tb;
     .config_m              (config_m),
     .config_b              (config_b),
     .config_stat_shift     (config_stat_shift),
+    .config_stat_hold      (config_stat_hold),
     .config_m_init         (config_m_init),
     .config_root_count     (config_root_count),
     .config_root_base      (config_root_base),
@@ -419,6 +424,7 @@ module control_tb;
     .fill_complete         (fill_complete),
     .fill_occasion         (fill_occasion),
     .fill_stat_shift       (fill_stat_shift),
+    .fill_stat_hold        (fill_stat_hold),
     .fill_m                (fill_m),
     .fill_b                (fill_b),
     .fill_m_init           (fill_m_init),
@@ -1033,6 +1039,7 @@ module control_tb;
     config_m = 3'(next_occasion % 8);
     config_b = 3'((next_occasion + 3) % 8);
     config_stat_shift = 3'((next_occasion + 5) % 8);
+    config_stat_hold = 1'((next_occasion / 3) % 2);
     config_m_init = 28'(next_occasion * 4099);
     @(negedge core_clock);
     fill_occasion = 8'(next_occasion);
@@ -1043,9 +1050,11 @@ module control_tb;
     config_root_base = 8'd99;
     config_window_log = 4'd3;
     config_threshold = 24'd7;
+    config_stat_hold = ~1'((next_occasion / 3) % 2);
     @(negedge core_clock);
     if (fill_m !== 3'(next_occasion % 8) || fill_b !== 3'((next_occasion + 3) % 8) ||
-        fill_stat_shift !== 3'((next_occasion + 5) % 8) || fill_m_init !== 28'(next_occasion * 4099))
+        fill_stat_shift !== 3'((next_occasion + 5) % 8) ||
+        fill_m_init !== 28'(next_occasion * 4099) || fill_stat_hold !== 1'((next_occasion / 3) % 2))
       fail("snapshot not presented to the fill side");
     if (fill_half != half)
       fail("fill half moved at the start");

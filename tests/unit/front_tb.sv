@@ -5,6 +5,9 @@ module front_tb;
   localparam int BEAMS = 16;
   localparam int SYMBOLS = 12;
   localparam int TIMEOUT_CYCLES = 2_000_000;
+  // stat_hold of occasion n is bit n: set on the first occasion (which must still write the
+  // statistic), on a pass abandoned in its last beam, on edge case 2 and on occasions 6, 10, 12
+  localparam logic [12:0] STAT_HOLD = 13'b1_0100_0101_1010;
 
   // burst: no random gap before the beat; idle: this many empty cycles before it
   typedef struct packed {
@@ -31,6 +34,8 @@ module front_tb;
     logic [7:0]      kept;
     logic [27:0]     final_m;
     int              hold;
+    bit              stat_hold;
+    bit              holds;
   endclass
 
   logic clock = 1'b0;
@@ -67,6 +72,7 @@ module front_tb;
   logic        fill_complete;
   logic [7:0]  fill_occasion;
   logic [2:0]  fill_stat_shift;
+  logic        fill_stat_hold;
   logic [2:0]  fill_m;
   logic [2:0]  fill_b;
   logic [27:0] fill_m_init;
@@ -151,6 +157,7 @@ module front_tb;
     .fill_complete  (fill_complete),
     .fill_occasion  (fill_occasion),
     .stat_shift     (fill_stat_shift),
+    .stat_hold      (fill_stat_hold),
     .buffer_ce      (buffer_fill_ce),
     .buffer_we      (buffer_fill_we),
     .buffer_addr    (buffer_fill_addr),
@@ -266,6 +273,7 @@ module front_tb;
     e.b = 3'($urandom_range(7));
     e.m_init = 28'($urandom_range(1 << 22) >> $urandom_range(12));
     e.hold = hold_cycles;
+    e.stat_hold = STAT_HOLD[number];
     config_table[number] = e;
 
     for (int t = 0; t < TONES; t++) begin
@@ -334,10 +342,13 @@ module front_tb;
       expected_sequence_errors++;
     end
 
-    // statistic and excision
+    // statistic and excision; a held pass, never the first, hands on the statistic unchanged
+    e.holds = e.stat_hold && !model_first;
     for (int t = 0; t < TONES; t++) begin
       if (model_first) begin
         e.statistic[t] = power[t][31:0];
+      end else if (e.holds) begin
+        e.statistic[t] = model_statistic[t];
       end else begin
         e.statistic[t] = model_statistic[t] - (model_statistic[t] >> e.stat_shift) + (power[t][31:0] >> e.stat_shift);
       end
@@ -433,6 +444,7 @@ module front_tb;
   typedef enum logic [1:0] {EMPTY, FILLING, COMPLETE, PROCESSING} half_state_t;
   half_state_t half_state [2];
   logic [2:0]  snapshot_shift [2];
+  logic        snapshot_hold [2];
   logic [2:0]  snapshot_m [2];
   logic [2:0]  snapshot_b [2];
   logic [27:0] snapshot_m_init [2];
@@ -443,6 +455,7 @@ module front_tb;
 
   assign fill_available = half_state[fill_half] == EMPTY;
   assign fill_stat_shift = snapshot_shift[fill_half];
+  assign fill_stat_hold = snapshot_hold[fill_half];
   assign fill_m = snapshot_m[fill_half];
   assign fill_b = snapshot_b[fill_half];
   assign fill_m_init = snapshot_m_init[fill_half];
@@ -460,6 +473,7 @@ module front_tb;
         half_state[fill_half] <= FILLING;
         half_occasion[fill_half] <= int'(fill_occasion);
         snapshot_shift[fill_half] <= config_table[fill_occasion].stat_shift;
+        snapshot_hold[fill_half] <= config_table[fill_occasion].stat_hold;
         snapshot_m[fill_half] <= config_table[fill_occasion].m;
         snapshot_b[fill_half] <= config_table[fill_occasion].b;
         snapshot_m_init[fill_half] <= config_table[fill_occasion].m_init;
@@ -489,6 +503,7 @@ module front_tb;
 
   occasion_expect pass_current;
   int pass_count = 0;
+  int held_passes = 0;
 
   always @(posedge clock) begin
     if (!reset) begin
@@ -499,6 +514,9 @@ module front_tb;
           end else begin
             pass_current = pass_expect.pop_front();
             pass_count = 0;
+            if (pass_current.holds) begin
+              held_passes++;
+            end
           end
         end
         if (pass_current != null) begin
@@ -515,6 +533,13 @@ module front_tb;
           fail("unexpected pass_abort");
         end
         pass_current = null;
+      end
+      // A held pass writes neither long-term region (words 64 and up); its power sums were
+      // written before the pass, and the next occasion's come after its first beats.
+      if (pass_current != null && pass_current.holds && u_combiner.u_stats_memory.ce &&
+          u_combiner.u_stats_memory.we && u_combiner.u_stats_memory.addr >= 8'd64) begin
+        fail($sformatf("held occasion %0d wrote statistics word %0d", pass_current.number,
+                       u_combiner.u_stats_memory.addr));
       end
     end
   end
@@ -891,6 +916,7 @@ module front_tb;
     require("register window answered without a read", window_zero_answers);
     require("S >> m equal to M with a remainder", equal_with_remainder);
     require("S equal to M << m", equal_exactly);
+    require("held pass", held_passes);
     if (ready_low_in_occasion != 0) begin
       fail($sformatf("ing_tready low for %0d cycles within an occasion", ready_low_in_occasion));
     end
