@@ -176,7 +176,7 @@ address returns 0 and a write to it is ignored; both are acknowledged. Bits not 
      - ``CAPABILITY``
      - 7:0, 15:8
      - ``lanes``, ``version``
-     - ``LANES``, 2
+     - ``LANES``, 3
      - RO
    * - 0x0004
      - ``EXCISION_CONFIG``
@@ -222,8 +222,8 @@ address returns 0 and a write to it is ignored; both are acknowledged. Bits not 
      - RO
    * - 0x0028
      - ``LAST_EXCISION``
-     - 7:0, 15:8, 16
-     - Kept count, occasion number and mask slot of the last completed excision pass
+     - 7:0, 15:8, 16, 17
+     - Kept count, occasion number, mask slot and ``held`` of the last completed excision pass
      - 0
      - RO
    * - 0x002C
@@ -253,6 +253,14 @@ copied at each occasion's first beat, so a write during an occasion applies from
 occasion's first beat; an abandoned occasion leaves no trace whatever its value; a core reset clears
 it. ``version`` 2 is the block with ``stat_hold``; in version 1 bit 12 reads 0 and its writes are
 ignored. Bits 3, 7, 11 and 31:13 of ``EXCISION_CONFIG`` read 0.
+
+``held`` (``LAST_EXCISION`` bit 17) tells the host whether the last completed excision pass
+screened its tones against a held statistic: it is 1 when that pass's occasion had ``stat_hold``
+set in its copy and was not the first completed occasion after a core reset (specification,
+section Held statistic), and 0 otherwise. It loads in the same core cycle as the register's other
+fields, so a read returns all four fields of one pass. An abandoned occasion leaves it unchanged,
+as it leaves the other fields, and a core reset clears it. ``version`` 3 is the block with
+``held``; in versions 1 and 2 bit 17 reads 0, and version 3 behaves otherwise as version 2.
 
 When requests meet
 ------------------

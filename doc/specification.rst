@@ -79,6 +79,10 @@ Ingest and combiner
   occasion. While no occasion has completed since the core reset, ``stat_hold`` has no effect, so
   the first completed occasion always writes ``L = P`` and excision never reads a statistic that
   has not been written.
+* Held pass: an excision pass is held when its occasion holds the statistic by the rule above.
+  Each completed excision pass records whether it was held, and ``LAST_EXCISION.held`` reports it
+  with the pass's kept count, occasion number and mask slot (interface specification, section
+  Register port). A core reset clears it; an abandoned occasion leaves it as it stands.
 
 Excision
 ~~~~~~~~
@@ -247,6 +251,13 @@ the first-occasion flag clear when its last beam starts) still reads the current
 first-occasion flag without swapping the regions. No region's content changes, so the next occasion
 blends from the same ``L``. The combiner takes the flag's state with the rest of the pass's state at
 tone 0 of the last beam; the flag cannot change between then and the occasion's last beat.
+
+The register file takes ``LAST_EXCISION.held`` from the combiner's hold state of the pass in the
+cycle in which the excision unit reports the pass complete, together with the pass's other
+fields. That state is set at tone 0 of the last beam and stands until tone 0 of the next
+occasion's last beam, at least 26,000 beats later, so it is always the completing pass's own. An
+abandoned pass reports no completion, and the next occasion sets the state afresh before its own
+pass can complete.
 
 Occasion schedule
 -----------------
