@@ -39,7 +39,8 @@ module combiner (
   output logic              pass_valid,
   output logic [7:0]        pass_tone,
   output logic [31:0]       pass_statistic,
-  output logic              pass_abort
+  output logic              pass_abort,
+  output logic              pass_held
 );
 
   localparam logic [7:0] LAST_TONE = 8'd138;
@@ -307,6 +308,10 @@ module combiner (
       pass_hold <= hold_requested & ~first_occasion;
     end
   end
+
+  // The pass's hold state stands from tone 0 of its last beam until tone 0 of the next
+  // occasion's last beam, so it is still the pass's when the excision unit ends that pass.
+  assign pass_held = pass_hold;
 
   // buffer group position
   always_ff @(posedge clock) begin

@@ -140,6 +140,7 @@ module prach #(
   logic [7:0]  pass_tone;
   logic [31:0] pass_statistic;
   logic        pass_abort;
+  logic        pass_held;
 
   combiner u_combiner (
     .clock          (core_clk),
@@ -172,7 +173,8 @@ module prach #(
     .pass_valid     (pass_valid),
     .pass_tone      (pass_tone),
     .pass_statistic (pass_statistic),
-    .pass_abort     (pass_abort)
+    .pass_abort     (pass_abort),
+    .pass_held      (pass_held)
   );
 
   // excision and the mask memory
@@ -493,6 +495,7 @@ module prach #(
     .excision_kept      (excision_kept),
     .excision_threshold (excision_threshold),
     .excision_occasion  (excision_occasion),
+    .excision_held      (pass_held),
     .mask_request       (reg_mask_request),
     .mask_address       (reg_mask_address),
     .mask_done          (reg_mask_done),

@@ -32,6 +32,7 @@ module reg_file #(
   input  logic [7:0]  excision_kept,
   input  logic [27:0] excision_threshold,
   input  logic [7:0]  excision_occasion,
+  input  logic        excision_held,
 
   output logic        mask_request,
   output logic [5:0]  mask_address,
@@ -156,6 +157,7 @@ module reg_file #(
   logic [7:0]  last_kept;
   logic [7:0]  last_occasion;
   logic        last_slot;
+  logic        last_held;
   logic [27:0] last_threshold;
 
   always_ff @(posedge clock) begin
@@ -179,12 +181,14 @@ module reg_file #(
       last_kept <= 8'd0;
       last_occasion <= 8'd0;
       last_slot <= 1'b0;
+      last_held <= 1'b0;
       last_threshold <= 28'd0;
       mask_written <= 2'b00;
     end else if (excision_done) begin
       last_kept <= excision_kept;
       last_occasion <= excision_occasion;
       last_slot <= excision_slot;
+      last_held <= excision_held;
       last_threshold <= excision_threshold;
       mask_written[excision_slot] <= 1'b1;
     end
@@ -196,7 +200,7 @@ module reg_file #(
   always_comb begin
     read_value = 32'd0;
     case (sampled_word)
-      WORD_CAPABILITY: read_value = {16'd0, 8'd2, 8'(LANES)};
+      WORD_CAPABILITY: read_value = {16'd0, 8'd3, 8'(LANES)};
       WORD_EXCISION_CONFIG: read_value = {19'd0, config_stat_hold, 1'b0, config_stat_shift, 1'b0, config_b, 1'b0,
                                             config_m};
       WORD_THRESHOLD_INIT: read_value = {4'd0, config_m_init};
@@ -205,7 +209,7 @@ module reg_file #(
       WORD_DETECTOR_THRESHOLD: read_value = {8'd0, config_threshold};
       WORD_SEQUENCE_ERRORS: read_value = {16'd0, sequence_errors};
       WORD_OCCASION_COUNT: read_value = {16'd0, occasion_count};
-      WORD_LAST_EXCISION: read_value = {15'd0, last_slot, last_occasion, last_kept};
+      WORD_LAST_EXCISION: read_value = {14'd0, last_held, last_slot, last_occasion, last_kept};
       WORD_LAST_THRESHOLD: read_value = {4'd0, last_threshold};
       default: read_value = 32'd0;
     endcase
