@@ -145,3 +145,109 @@ In run E4 the frozen comparison found no change outside the listed cells, 2,567 
 (133 of the change, 2,432 spares, two hold buffers), 90 removed, four swapped to SLVT in place,
 none moved, and 1,288 nets routed differently. The DRC windows that those changes touch, and
 how many of them the DRC draws have covered, are in ``runs/DRC.rst``.
+
+Release 1.2 metal-only change
+=============================
+
+Release 1.2 adds ``LAST_EXCISION.held`` and reads ``CAPABILITY.version`` as 3 (interface
+specification, section Register port). It is made on release 1.1's routed database with the spare
+cells that release 1.1 placed, so that only metal and via masks change. No cell is added, removed,
+resized, swapped or moved, fill included.
+
+Sources and bases
+-----------------
+
+From release 1.2 on, ``rtl/``, ``model/`` and ``tb/`` hold the newest release's sources, so a reader
+of the tree sees the block that ships. The chain that builds release 1.2 still needs the layouts
+of the two older releases, and those come from their synthesized netlists, committed in ``eco/``
+compressed with ``xz`` together with a checksum file:
+
+* ``release-1.0.synth.v.xz`` is what synthesis gave for release 1.0 (the tree at ``d3cb611``).
+  The layout flow of the tree, at eight threads, turns it into release 1.0's routed database in
+  ``build/rel10``, and the chain stops unless that DEF and netlist match the committed
+  checksums of the released ones.
+* ``release-1.1.synth.v.xz`` is what synthesis gave for release 1.1's changed RTL (``3242daa``).
+  Release 1.1's ECO stages, unchanged, turn release 1.0's database into release 1.1's in
+  ``build/eco``, and the chain stops unless that DEF matches its committed checksum.
+
+``make release-netlists`` regenerates both files from the two commits. A rebuild of release
+1.1's commit gives the same final DEF as its closing run byte for byte (run M3).
+
+The difference
+--------------
+
+The tree's RTL is synthesized as for a fresh layout (``build/flow/synth.v``). The changed end
+points and new registers are found as in release 1.1, by simulating both netlists from common
+leaves (``scripts/eco_patch.py``). ``scripts/metal_patch.py`` then builds each change from spare
+kinds:
+
+* A changed end point keeps its release logic and gains an OR term, ``D' = D | (f1 & f2 ...)``,
+  whose factors are release nets within 40 um of the end point, or a new register's output, or
+  their complements. The factors are chosen greedily on the random patterns plus patterns from
+  the SAT solver at which the end point differs. Each term is proved with the SAT solver, and a
+  refused term adds its counterexample to the patterns before the search runs again.
+* A new register's data cone is copied from the new netlist down to release nets, each reused
+  net proved equal, and each library cell is mapped onto spare kinds by a fixed table (an
+  ``AO32`` becomes ``NAND2``, ``INV`` and ``AO22``).
+* The patched netlist is proved equal to the new one at every changed end point and new data
+  input before any edit is written.
+
+On the release 1.1 layout this gives the following (trial of the script on the netlists, before
+any change of the database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - End point
+     - Change
+     - Spares
+   * - ``u_reg_file.rdata[17]``
+     - ``D | held & ~_036320_ & ~_036326_``, the last two nets the LAST_EXCISION decode and read
+       enable of bit 16's path
+     - ``NOR2``, ``INV``, ``NOR2``, ``AO22``
+   * - ``u_reg_file.rdata[8]``
+     - ``D | ~_036328_ & _036327_``, the CAPABILITY decode of the read enable
+     - ``INV``, ``AO22``
+   * - ``u_reg_file.last_held`` (new)
+     - data ``(eco_stat_hold_net_237 & _015622_ & _063718_) | (held & net2495)``, load of
+       ``pass_hold`` on ``excision_done`` or hold, with the core reset
+     - ``SDFHx1`` and its ``AND2`` reset gate, ``INV``, ``NAND2``, ``INV``, ``AO22``
+
+Twelve spares in three clusters (``spare_r2c8``, ``spare_r3c7``, ``spare_r3c8``) beside the
+register file. The reset gate in front of the spare flop takes the data on both inputs, because
+the mapped cone already holds the reset term.
+
+Each spare takes the nearest free spare of its kind to the pins that it connects. The spare flop
+is ``spare_r3c8_flop1``.
+
+Clock and scan of the new flop
+------------------------------
+
+The flop's clock pin joins the leaf net of the nearest release register that shares its clock in
+the new netlist (``clknet_leaf_94_core_clk``, which clocks
+``u_sequencer.snapshot_occasion[3]``, 3 um away). That leaf gains one sink and is routed again.
+In scan it follows ``u_sequencer.snapshot_occasion[14]`` in one of the shortest chains, off any
+synchronizer, and takes the scan enable net of its successor. The chain keeps its inversion
+count per flop, as every ``SDFH`` inverts. The sign-off's ``frozen`` check keeps
+``clock_tree`` with the flop named under ``except``, since it is a new sink.
+
+Routing and masks
+-----------------
+
+The stage ``metal_logic`` takes release 1.1's final database with its fill, makes the edits,
+destroys the wires of every net that gained or lost a pin (the spares' tie nets, the reused logic
+nets, the clock leaf, the scan nets), and routes them again incrementally on the release's layers.
+It stops if any cell differs from the start in name, kind or place. The layers whose shapes
+change are measured from the two DEFs, and every other layer is held by the ``frozen`` check's
+``layers`` list. The final stage writes the database, netlist and parasitics without touching
+fill.
+
+Timing repair
+-------------
+
+Only wiring may repair timing: another route of a net, a spare buffer or inverter in a net, or a
+different spare. Vt swaps and sizing change base layers and are not allowed. The new paths are
+short except one: ``pass_hold`` comes from the combiner, and the inverter of release 1.1 that
+gives it (``eco_stat_hold_cell_238``, an ``INVx1`` at 27, 89 um) is about 150 um of route from the
+register file. If that wire breaks the slew limit or the path's setup, a spare ``BUFx2`` from a
+cluster on the way splits it. The release's setup margin at SS is +30.4 ps on other paths.

@@ -30,7 +30,7 @@ BIASES = [(1, 2), (1, 16), (15, 16), (1, 4), (3, 4), (1, 2)]
 WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
 SCAN_PORTS = re.compile(r"^(scan_in|scan_out)\[")
-NAME = "eco_stat_hold"
+NAME = "eco"
 TEXTS = {}
 
 
@@ -481,7 +481,11 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--name", default="eco_stat_hold", help="prefix of new cells and nets")
+    parser.add_argument("--spares", help="name prefix of the release's spare cells, left out")
     args = parser.parse_args()
+    global NAME
+    NAME = args.name
 
     pins = default_pins()
     functions = read_functions()
@@ -506,6 +510,7 @@ def main():
             changed.append(key)
     removed_registers = sorted(name for name in release.instances
                                if release.kind(name) == "register" and name not in new.instances
+                               and not (args.spares and name.startswith(args.spares))
                                and not release.instances[name][0].startswith(("DLL", "DHL")))
     if removed_registers:
         raise SystemExit(f"registers removed by the change are not handled: {removed_registers[:5]}")
