@@ -91,3 +91,4 @@ clean-flow:
 include checks.mk
 include ci.mk
 include eco.mk
+include metal.mk

@@ -1,6 +1,8 @@
-"""Picture of release 1.1's ECO: macros, the change's cells and the spare clusters
+"""Picture of an ECO: macros, the change's cells and the spare clusters
 
-    eco_picture.py FINAL.def LEF_FOLDER OUT.png
+    eco_picture.py FINAL.def LEF_FOLDER OUT.png [CHANGES.tcl]
+
+With the edits of a metal-only change, the spares that they use are the change's cells.
 """
 
 import glob
@@ -33,9 +35,19 @@ def macro_sizes(folder):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    def_path, lef_folder, out = sys.argv[1:]
+    def_path, lef_folder, out = sys.argv[1:4]
+    used = set()
+    if len(sys.argv) == 5:
+        for line in open(sys.argv[4]):
+            words = line.split()
+            if words[:1] == ["metal_gate"]:
+                used.add(words[1].strip("{}"))
+            elif words[:1] == ["metal_register"]:
+                used.update(word.strip("{}") for word in words[1:3])
+        if not used:
+            sys.exit(f"{sys.argv[4]}: no spare is used")
     sizes = macro_sizes(lef_folder)
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -65,14 +77,20 @@ def main():
         if master.startswith(("FILLER", "TAPCELL")):
             continue
         kind = None
-        if name.startswith("spare_"):
+        size = 400
+        if name in used:
+            kind = "change"
+            size = 2000
+        elif name.startswith("spare_"):
             kind = "spare"
+        elif used:
+            continue
         elif name.startswith("eco_stat_hold") or "stat_hold" in name or "hold_requested" in name \
                 or "pass_hold" in name:
             kind = "change"
         if kind is None:
             continue
-        top.shapes(index[kind]).insert(db.Box(x, y, x + 400, y + 400))
+        top.shapes(index[kind]).insert(db.Box(x, y, x + size, y + size))
         counts[kind] += 1
 
     view = lay.LayoutView()

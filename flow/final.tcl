@@ -3,13 +3,17 @@ source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 set ::clock_tree_built 1
-load_stage eco_setup {SS FF}
+# A metal-only change starts from its own stage and keeps the fill that it started with.
+set metal_only [info exists ::env(FINAL_FROM)]
+load_stage [expr {$metal_only ? $::env(FINAL_FROM) : "eco_setup"}] {SS FF}
 
 check_antennas -report_file $build/final.antenna.rpt
 
 # Plain fillers only: decaps beside routed wires can break spacing.
-filler_placement $fill_cells
-global_connect
+if {!$metal_only} {
+  filler_placement $fill_cells
+  global_connect
+}
 check_placement -verbose
 
 # An instance named like a net stops netlist readers, which keep both in one name space.

@@ -241,6 +241,9 @@ def main():
     parser.add_argument("--name", default="eco_held")
     parser.add_argument("--spares", default="spare_")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--break-term", action="store_true",
+                        help="drop the last factor of every OR term, so that the proof of the "
+                             "patched netlist must fail")
     args = parser.parse_args()
     base.NAME = args.name
     work = args.tcl + ".work"
@@ -364,7 +367,7 @@ def main():
     notes = []
     for key in changed:
         name, pin = key
-        term = terms[key]
+        term = terms[key][:-1] if args.break_term and len(terms[key]) > 1 else terms[key]
         old_net = release_ends[key]
         notes.append(f"rectified {name}/{pin} = {old_net} | "
                      + " & ".join(("~" if inverted else "") + (net if isinstance(net, str) else

@@ -1,0 +1,96 @@
+# Release 1.2: the held-pass status bit by metal alone, with release 1.1's spare cells, on release
+# 1.1's routed database. The Makefile includes this file.
+
+METAL := build/metal
+
+.PHONY: metal-finish metal-views metal-picture metal-equivalence metal-frozen metal-checks \
+	metal-checks-selftest metal-readme-pictures
+
+ifneq ($(BUILD),$(METAL))
+
+# The start is release 1.1's final database, held to its committed checksums.
+$(METAL)/start.sha256: $(ECO)/release.sha256
+	@mkdir -p $(@D)
+	rm -rf $(METAL)/lef
+	cp -r $(ECO)/lef $(METAL)/lef
+	cp $< $@
+
+# the difference against the tree's RTL, built from spare cells
+$(METAL)/metal_changes.tcl: $(METAL)/start.sha256 $(BUILD)/synth.v scripts/metal_patch.py \
+		scripts/eco_patch.py scripts/netlist_graph.py scripts/scan_chains.py
+	rm -rf $@.work
+	python3 scripts/metal_patch.py --release $(ECO)/final.v --release-def $(ECO)/final.def \
+	  --new $(BUILD)/synth.v --tcl $@ --report $(METAL)/metal_diff.txt
+
+$(METAL)/metal_logic.inputs: $(METAL)/metal_changes.tcl flow/metal_logic.tcl $(FLOW_COMMON) \
+		flow/eco_common.tcl $(S)/route.tcl FORCE
+	$(hash_inputs)
+
+$(METAL)/metal_logic.odb: $(METAL)/metal_logic.inputs
+	METAL_START=$(ECO)/final.odb $(call layout_run_in,$(METAL),metal_logic)
+
+# the final database, netlist and parasitics, with the start's fill
+$(METAL)/final.inputs: $(METAL)/metal_logic.odb flow/final.tcl $(FLOW_COMMON) $(S)/floorplan.tcl \
+		$(S)/route.tcl FORCE
+	$(hash_inputs)
+
+$(METAL)/final.odb: $(METAL)/final.inputs
+	FINAL_FROM=metal_logic $(call layout_run_in,$(METAL),final)
+
+$(METAL)/final.gds: $(METAL)/final.odb flow/merge_gds.py
+	$(merge_gds) $(METAL)/final.def $@
+
+# the masks that change, and the frozen table that keeps every other layer
+$(METAL)/prach_metal.frozen.toml: $(METAL)/final.odb scripts/metal_frozen.py
+	python3 scripts/metal_frozen.py $(ECO)/final.def $(METAL)/final.def $(METAL)/metal_changes.tcl \
+	  $@ $(METAL)/metal_layers.txt
+
+metal-finish: $(METAL)/final.gds $(METAL)/prach_metal.frozen.toml
+
+metal-frozen: $(METAL)/prach_metal.frozen.toml
+	cp $< signoff/prach_metal.frozen.toml
+
+# views and the picture by the release flow's rules, told that the final database is made
+metal-views: $(METAL)/final.gds
+	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb -o $(METAL)/final.gds views
+
+metal-picture: $(METAL)/final.gds
+	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb $(METAL)/final.png
+
+# synthesis leaves its stages beside the netlist
+$(BUILD)/stages/hints.lec: $(BUILD)/synth.v ;
+
+# the routed netlist against the tree's RTL, with the tree's synthesis stages as hints
+metal-equivalence: $(METAL)/final.gds $(BUILD)/stages/hints.lec
+	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal)
+
+metal-equivalence-selftest: $(METAL)/final.gds $(BUILD)/stages/hints.lec
+	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal-selftest,swap)
+
+# The own checks: the routed layout and its views are release 1.2's; the unused spares stay
+# unclocked and unscanned.
+METAL_CHECK_VARS = ROUTED_DEF=$(METAL)/final.def SCAN_DEF=$(METAL)/final.def FINAL_DB=$(METAL)/final.odb \
+	FINAL_NETLIST=$(METAL)/final.v FINAL_SPEF=$(METAL)/final.spef FLOW_SPEF=$(METAL)/final.spef \
+	CLOCK_DEF=$(METAL)/final.def CLOCK_SPEF=$(METAL)/final.spef VIEWS=$(METAL)/views \
+	SIGNOFF_OUT=build/signoff/prach_metal CHECKS=build/checks-metal REPORTS=build/reports-metal \
+	RESET_RTL=rtl FLOORPLAN_CHECK_DEF=$(METAL)/final.def UNSCANNED=spare_ UNCLOCKED=spare_
+
+metal-checks:
+	$(MAKE) -k -f checks.mk $(METAL_CHECK_VARS) checks
+
+metal-checks-selftest:
+	$(MAKE) -f checks.mk $(METAL_CHECK_VARS) checks-selftest
+
+# the spares that the change takes, over the layout, for the README
+$(METAL)/metal.png: $(METAL)/final.odb flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py $(METAL)/final.def $(METAL)/lef $@ $(METAL)/metal_changes.tcl
+
+metal-readme-pictures: $(METAL)/metal.png
+	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb readme-picture
+	convert $(METAL)/metal.png -resize 800x -colors 16 PNG8:doc/images/prach_metal.png
+
+# the DRC windows that the change touches, for the DRC draws (runs/DRC.rst)
+$(METAL)/touched_windows.txt: $(METAL)/final.odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py $(ECO)/final.def $(METAL)/final.def $@
+
+endif

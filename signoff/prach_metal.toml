@@ -1,0 +1,19 @@
+# Sign-off configuration of release 1.2: the held-pass status bit in metal, on release 1.1
+include = ["signoff/prach.limits.toml", "signoff/power_sources.toml", "signoff/prach_metal.frozen.toml",
+  "signoff/prach.common.toml"]
+design = "design.json"
+patience = 3
+
+# the layout folder; a copy of a run can be judged with -D layout=FOLDER
+[vars]
+layout = "build/metal"
+
+[files]
+synth = "build/flow/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# the committed frozen table is the one that the change's layout gives
+[[rebuilt]]
+committed = "signoff/prach_metal.frozen.toml"
+built = "build/metal/prach_metal.frozen.toml"
