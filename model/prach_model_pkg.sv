@@ -14,6 +14,9 @@ package prach_model_pkg;
   localparam int MAX_ROOTS = 64;
   localparam int LAST_TONE = TONES - 1;
 
+  // CAPABILITY.version: 3 is the block with LAST_EXCISION.held (2 added stat_hold)
+  localparam int VERSION = 3;
+
   // register fields that affect results
   typedef struct {
     int m;
@@ -33,6 +36,9 @@ package prach_model_pkg;
     int kept;
     int final_m;
     int unsigned threshold;
+    // the pass screened against a held statistic: stat_hold in the occasion's copy, and not
+    // the first completed occasion after a core reset
+    bit held;
     bit mask[TONES];
     logic [63:0] detections[$];
     logic [63:0] summary;
@@ -46,6 +52,12 @@ package prach_model_pkg;
       for (int position = 0; position < 28; position++)
         if (28 * i + position < TONES) word[position] = mask[28 * i + position];
       return word;
+    endfunction
+
+    // LAST_EXCISION as it reads once this pass has completed: kept count, occasion number,
+    // mask slot and held, all four from this pass
+    function logic [31:0] last_excision();
+      return {14'd0, held, 1'(slot), 8'(occasion), 8'(kept)};
     endfunction
   endclass
 
@@ -61,6 +73,7 @@ package prach_model_pkg;
     //   set_roots(root_count, root_base)  occasion's first beat are the ones it uses
     //   set_detector(window_log, threshold)
     //   register_fields()               the fields in effect
+    //   capability()                    CAPABILITY: version VERSION and the lane count
     //   push_beat(tdata, tuser, tlast)  every accepted ingest beat, in arrival order
     //   sequence_errors                 errors since core_reset or clear_sequence_errors(),
     //                                   not saturating, and sequence_error_register() saturating
@@ -204,6 +217,10 @@ package prach_model_pkg;
       return fields;
     endfunction
 
+    function logic [31:0] capability();
+      return {16'd0, 8'(VERSION), 8'(lanes)};
+    endfunction
+
     function void clear_sequence_errors();
       sequence_errors = 0;
     endfunction
@@ -345,10 +362,11 @@ package prach_model_pkg;
       coherent_q = entry_q;
 
       // long-term statistic, held only once it has been written
+      result.held = !first_occasion && snapshot.stat_hold != 0;
       for (int t = 0; t < TONES; t++) begin
         power_sum[t] = power_accumulator[t];
         if (first_occasion) statistic[t] = power_sum[t];
-        else if (snapshot.stat_hold == 0) statistic[t] = statistic[t] - (statistic[t] >> shift) + (power_sum[t] >> shift);
+        else if (!result.held) statistic[t] = statistic[t] - (statistic[t] >> shift) + (power_sum[t] >> shift);
         if (statistic[t] >= (longint'(1) << 32)) note_width("statistic");
       end
       first_occasion = 0;

@@ -700,6 +700,50 @@ module model_tb;
     check(model.sequence_error_register() == 0, "sequence error clear");
   endtask
 
+  // LAST_EXCISION.held and CAPABILITY: held only where stat_hold holds the statistic, never on
+  // the first completed occasion after a core reset, and not changed by an abandoned occasion
+  task automatic test_held();
+    prach_model target = new(2);
+    longint previous[TONES];
+    prach_occasion_result result;
+    bit changed = 0;
+    check(target.capability() == 32'h0000_0302 && VERSION == 3, "CAPABILITY version 3");
+    target.set_roots(1, 1);
+    target.set_excision(2, 3, 3, 1);
+    fill_noise(3000);
+    set_tone(30, 20000, -9000);
+    send_occasion(target, 1);
+    result = last_result(target);
+    check(!result.held && target.statistic == target.power_sum, "first occasion with stat_hold");
+    check(result.last_excision() == {14'd0, 1'b0, 1'b0, 8'd1, 8'(result.kept)},
+          "LAST_EXCISION of the first occasion");
+    previous = target.statistic;
+    fill_noise(3000);
+    send_occasion(target, 2, BEATS - TONES);
+    send_occasion(target, 3);
+    result = last_result(target);
+    check(target.results.size() == 2 && result.held && target.statistic == previous,
+          "held occasion after an abandoned one");
+    check(result.last_excision() == {14'd0, 1'b1, 1'b1, 8'd3, 8'(result.kept)},
+          "LAST_EXCISION of a held occasion");
+    target.set_excision(2, 3, 3, 0);
+    set_tone(30, 0, 0);
+    send_occasion(target, 4);
+    result = last_result(target);
+    for (int k = 0; k < TONES; k++)
+      if (target.statistic[k] != previous[k]) changed = 1;
+    check(!result.held && changed && result.last_excision() == {15'd0, 1'b0, 8'd4, 8'(result.kept)},
+          "unheld occasion");
+    target.core_reset();
+    check(target.register_fields().stat_hold == 0, "core reset clears stat_hold");
+    target.set_roots(1, 1);
+    target.set_excision(2, 3, 3, 1);
+    send_occasion(target, 5);
+    send_occasion(target, 6);
+    check(!target.results[3].held && target.results[4].held,
+          "first occasion after a core reset and the next");
+  endtask
+
   initial begin
     broken_expectation = $test$plusargs("broken_expectation");
     model = new(2);
@@ -716,6 +760,7 @@ module model_tb;
     test_known_answer();
     test_excision_limit();
     test_views();
+    test_held();
 
     $display("width errors %0d %s", model.width_errors, model.first_width_error);
     check(model.width_errors == 0, "values within the specified widths");
