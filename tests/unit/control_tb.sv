@@ -60,6 +60,7 @@ module control_tb;
   logic [7:0]  file_excision_kept = 8'd0;
   logic [27:0] file_excision_threshold = 28'd0;
   logic [7:0]  file_excision_occasion = 8'd0;
+  logic        file_excision_held = 1'b0;
   logic        file_mask_request;
   logic [5:0]  file_mask_address;
   logic        file_mask_done = 1'b0;
@@ -108,6 +109,7 @@ module control_tb;
     .excision_kept      (file_excision_kept),
     .excision_threshold (file_excision_threshold),
     .excision_occasion  (file_excision_occasion),
+    .excision_held      (file_excision_held),
     .mask_request       (file_mask_request),
     .mask_address       (file_mask_address),
     .mask_done          (file_mask_done),
@@ -195,7 +197,7 @@ module control_tb;
     int requests_before;
 
     // reset values
-    reg_expect(16'h0000, 32'h0000_0200 | LANES);
+    reg_expect(16'h0000, 32'h0000_0300 | LANES);
     reg_expect(16'h0004, 32'h0000_0332);
     reg_expect(16'h0008, 32'h0010_0000);
     reg_expect(16'h000C, 32'h0000_0140);
@@ -219,7 +221,7 @@ module control_tb;
     reg_write_word(16'h0030, 32'h1234_5678);
     reg_expect(16'h0030, 32'h0);
     reg_write_word(16'h0000, 32'h1234_5678);
-    reg_expect(16'h0000, 32'h0000_0200 | LANES);
+    reg_expect(16'h0000, 32'h0000_0300 | LANES);
 
     // clamping
     reg_write_word(16'h000C, 32'h0000_0000);
@@ -274,9 +276,24 @@ module control_tb;
     file_excision_kept = 8'd123;
     file_excision_threshold = 28'hABCDEF1;
     file_excision_occasion = 8'h5A;
+    file_excision_held = 1'b1;
     core_pulse(file_excision_done);
-    reg_expect(16'h0028, 32'h0001_5A7B);
+    reg_expect(16'h0028, 32'h0003_5A7B);
     reg_expect(16'h002C, 32'h0ABC_DEF1);
+
+    // held loads with the other fields on excision_done, and only then
+    @(negedge core_clock);
+    file_excision_held = 1'b0;
+    reg_expect(16'h0028, 32'h0003_5A7B);
+    file_excision_kept = 8'd7;
+    file_excision_occasion = 8'h21;
+    core_pulse(file_excision_done);
+    file_excision_held = 1'b1;
+    reg_expect(16'h0028, 32'h0001_2107);
+    file_excision_kept = 8'd123;
+    file_excision_occasion = 8'h5A;
+    core_pulse(file_excision_done);
+    reg_expect(16'h0028, 32'h0003_5A7B);
 
     // mask window
     reg_expect(16'h0120, 32'h0A00000 | 32'h8 * 32'h111);
@@ -298,6 +315,8 @@ module control_tb;
       fail("acknowledge before the core reset ended");
     reg_expect(16'h0014, 32'h0000_0777);
     reg_expect(16'h0004, 32'h0000_0332);
+    reg_expect(16'h0028, 32'h0);
+    reg_expect(16'h002C, 32'h0);
 
     // a port reset in the middle of an access leaves the port usable
     @(negedge reg_clock);
@@ -313,7 +332,7 @@ module control_tb;
     if (reg_ack)
       fail("acknowledge during a port reset");
     port_reset = 1'b0;
-    reg_expect(16'h0000, 32'h0000_0200 | LANES);
+    reg_expect(16'h0000, 32'h0000_0300 | LANES);
     reg_write_word(16'h0010, 32'h0000_0004);
     reg_expect(16'h0010, 32'h0000_0004);
   endtask
