@@ -83,7 +83,8 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=stat_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -873,7 +873,7 @@ package prach_bench_pkg;
       logic [15:0] word = address & 16'hFFFC;
       prach_occasion_result result;
       case (word)
-        CAPABILITY: return {16'h0000, 8'h02, 8'(state.lanes)};
+        CAPABILITY: return {16'h0000, 8'(VERSION), 8'(state.lanes)};
         EXCISION_CONFIG: return 32'(fields.m | (fields.b << 4) | (fields.stat_shift << 8)
                                     | (fields.stat_hold << 12));
         THRESHOLD_INIT: return 32'(fields.m_init);
@@ -885,7 +885,7 @@ package prach_bench_pkg;
         LAST_EXCISION: begin
           result = last_result(-1);
           if (result == null) return '0;
-          return {15'h0000, 1'(result.slot), 8'(result.occasion), 8'(result.kept)};
+          return result.last_excision();
         end
         LAST_THRESHOLD: begin
           result = last_result(-1);
@@ -1052,7 +1052,7 @@ package prach_bench_pkg;
         fail($sformatf("LAST_EXCISION never showed occasion 0x%02h", result.occasion));
         return;
       end
-      expected = {15'h0000, 1'(result.slot), 8'(result.occasion), 8'(result.kept)};
+      expected = result.last_excision();
       if (data !== expected) fail($sformatf("LAST_EXCISION %h, expected %h", data, expected));
       read_register(LAST_THRESHOLD, data);
       if (data !== 32'(result.final_m))
@@ -1951,7 +1951,7 @@ package prach_bench_pkg;
       check_counters();
     endtask
 
-    // release 1.1: the held statistic (EXCISION_CONFIG.stat_hold)
+    // release 1.1: the held statistic (EXCISION_CONFIG.stat_hold); release 1.2: LAST_EXCISION.held
 
     // the model's statistic before the occasion that the run sends next
     longint statistic_before[TONES];
@@ -1980,29 +1980,107 @@ package prach_bench_pkg;
       foreach (cw[i]) stimulus.add_entry(cw[i], 300000, -200000);
     endfunction
 
+    // release 1.2: LAST_EXCISION.held. Reads of LAST_EXCISION race the end of each occasion of
+    // the run, from the start of its second last beam (before the combiner takes the pass's hold
+    // state at tone 0 of the last beam) until the new pass shows and two more reads, or, for an
+    // abandoned occasion, until 600 core cycles after its last beat. Each read must be the word
+    // of the pass before or of the new one, all four fields of one pass, and never the old
+    // again once the new has shown.
+    logic [31:0] race_words[$];
+    int race_flips;
+    int race_reads_total;
+    bit sent;
+    longint sent_cycle;
+
+    task race_last_excision(longint origin, int number, int last);
+      logic [31:0] data;
+      int after = 0;
+      race_words.delete();
+      while (streams.accepted - origin < longint'(BEATS) - longint'(2 * TONES) && !sent)
+        @(posedge bus.core_clk);
+      while (race_words.size() < 400) begin
+        read_register(LAST_EXCISION, data);
+        race_words.push_back(data);
+        if (last == BEATS && data[15:8] == 8'(number)) after++;
+        if (after > 2) break;
+        if (last < BEATS && sent && state.core_cycle > sent_cycle + 600) break;
+      end
+    endtask
+
+    // judge the racing reads against the word before the occasion and the word after it
+    function void judge_race(int number, logic [31:0] old_word, logic [31:0] new_word,
+                             bit completed);
+      bit seen_new = 0;
+      bit seen_old = 0;
+      race_reads_total += race_words.size();
+      foreach (race_words[i]) begin
+        if (race_words[i] === new_word && completed) seen_new = 1;
+        else if (race_words[i] === old_word && !seen_new) seen_old = 1;
+        else begin
+          fail($sformatf("LAST_EXCISION read %0d racing the end of occasion 0x%02h is %h: %s %h, new %h",
+                         i, number, race_words[i], seen_new ? "after the new word," : "old",
+                         old_word, new_word));
+          return;
+        end
+      end
+      if (!seen_old || (completed && !seen_new))
+        fail($sformatf("the LAST_EXCISION reads of occasion 0x%02h did not race its pass (%0d reads)",
+                       number, race_words.size()));
+      else if (completed && old_word[17] != new_word[17])
+        race_flips++;
+    endfunction
+
     // A whole occasion, with an EXCISION_CONFIG write (when write is not negative) acknowledged
-    // once 3000 of its beats are in, far from its first beat and from its statistic pass.
+    // once 3000 of its beats are in, far from its first beat and from its statistic pass, and
+    // LAST_EXCISION read while the pass ends.
     task hold_occasion(int number, int write = -1);
       longint origin = streams.accepted;
+      logic [31:0] old_word = expected_register(LAST_EXCISION);
+      int results_before = model.results.size();
       statistic_before = model.statistic;
       stimulus.build(number);
+      sent = 0;
       fork
-        send_staged(0, BEATS);
+        begin
+          send_staged(0, BEATS);
+          sent = 1;
+          sent_cycle = state.core_cycle;
+        end
         if (write >= 0) begin
           while (streams.accepted - origin < 3000) @(posedge bus.core_clk);
           write_register(EXCISION_CONFIG, 32'(write));
           expect_register(EXCISION_CONFIG, " during an occasion");
         end
+        race_last_excision(origin, number, BEATS);
       join
+      if (model.results.size() != results_before + 1) fail("the model did not complete the occasion");
+      else judge_race(number, old_word, newest_result().last_excision(), 1);
     endtask
 
-    // an occasion abandoned by an early tlast in its last beam, where the statistic pass runs
+    // An occasion abandoned by an early tlast in its last beam, after its statistic pass has
+    // begun with the hold state of this occasion: LAST_EXCISION must keep the word of the pass
+    // before, held bit included, during and after it.
     task abandon_occasion(int number);
       int position = scene::index(SYMBOLS - 1, BEAMS - 1, 80);
+      longint origin = streams.accepted;
+      logic [31:0] old_word = expected_register(LAST_EXCISION);
+      int results_before = model.results.size();
       stimulus.build(number);
       stimulus.beats[position].last = 1;
       stimulus.beats[position].closes = 1;
-      send_staged(0, position + 1);
+      sent = 0;
+      fork
+        begin
+          send_staged(0, position + 1);
+          sent = 1;
+          sent_cycle = state.core_cycle;
+        end
+        race_last_excision(origin, number, position + 1);
+      join
+      if (model.results.size() != results_before) fail("the model completed an abandoned occasion");
+      judge_race(number, old_word, old_word, 0);
+      expect_register(LAST_EXCISION, " after an abandoned occasion");
+      expect_register(LAST_THRESHOLD, " after an abandoned occasion");
     endtask
 
     // the excision pass of the specification over a given statistic
@@ -2041,6 +2119,9 @@ package prach_bench_pkg;
       if (result.fields.stat_hold != hold)
         fail($sformatf("occasion 0x%02h took stat_hold %0d, the run wanted %0d", result.occasion,
                        result.fields.stat_hold, hold));
+      if (result.held != (hold != 0 && !first))
+        fail($sformatf("model held bit %0d for occasion 0x%02h, the run wanted %0d",
+                       result.held, result.occasion, hold != 0 && !first));
       shift = result.fields.stat_shift;
       for (int t = 0; t < TONES; t++) begin
         blend = statistic_before[t] - (statistic_before[t] >> shift)
@@ -2076,9 +2157,9 @@ package prach_bench_pkg;
       foreach (excised[i]) expect_mask(result, excised[i], 1);
       foreach (kept[i]) expect_mask(result, kept[i], 0);
       if (result != null)
-        $display("occasion 0x%02h: stat_hold %0d, kept %0d, final M %0d, %0d detections",
-                 result.occasion, result.fields.stat_hold, result.kept, result.final_m,
-                 result.detections.size());
+        $display("occasion 0x%02h: stat_hold %0d, held %0d, kept %0d, final M %0d, %0d detections",
+                 result.occasion, result.fields.stat_hold, result.held, result.kept,
+                 result.final_m, result.detections.size());
       fork
         check_excision(result);
       join_none
@@ -2087,12 +2168,17 @@ package prach_bench_pkg;
     // A held statistic over occasions while interferers come and go, the bit written during
     // occasions in each buffer half, abandoned occasions with it set and clear, and core resets
     // with it set: during a held occasion, between occasions, and before the first occasion.
+    // Release 1.2: LAST_EXCISION.held of every pass (0 on the first occasion after a reset with
+    // the bit set, 1 on the held ones after it), read while each pass ends, kept through
+    // abandoned occasions of either hold state, and cleared by a core reset while it is 1.
     task run_stat_hold();
       logic [31:0] data;
 
-      // the register: version 2, bit 12 read back, bits 3, 7, 11 and 31:13 read 0
+      // the register: version 3, bit 12 read back, bits 3, 7, 11 and 31:13 read 0
       read_register(CAPABILITY, data);
-      if (data[15:8] !== 8'd2) fail($sformatf("CAPABILITY reads %h, version 2 wanted", data));
+      if (data[15:8] !== 8'd3) fail($sformatf("CAPABILITY reads %h, version 3 wanted", data));
+      race_flips = 0;
+      race_reads_total = 0;
       expect_register(CAPABILITY);
       expect_register(EXCISION_CONFIG, " after reset");
       write_register(EXCISION_CONFIG, 32'hFFFF_FFFF);
@@ -2160,11 +2246,23 @@ package prach_bench_pkg;
       wait_reported();
       check_excision(newest_result());
 
-      // A core reset in the statistic pass of a held occasion: the reset clears the bit, the
-      // first occasion after it writes the statistic and the second blends.
+      // An occasion abandoned with the bit clear after a held pass: LAST_EXCISION keeps held 1
+      // (0xB7 showed that one abandoned with the bit set keeps held 0).
+      write_excision(2, 3, 2, 0);
+      hold_scene(125, '{30}, 25000);
+      abandon_occasion('hBE);
+      write_excision(2, 3, 2, 1);
+
+      // A core reset in the statistic pass of a held occasion, with LAST_EXCISION showing held 1
+      // of 0xBC: the reset clears the bit and held, the first occasion after it writes the
+      // statistic and the second blends.
       hold_scene(130, '{}, 12000, '{60});
       stimulus.build('hBD);
       send_staged(0, scene::index(SYMBOLS - 1, BEAMS - 1, 60));
+      read_register(LAST_EXCISION, data);
+      if (data !== newest_result().last_excision() || data[17] !== 1'b1)
+        fail($sformatf("LAST_EXCISION %h before the core reset, expected %h with held 1", data,
+                       newest_result().last_excision()));
       core_reset_pulse();
       core_cycles(20);
       check_all_registers(" after a core reset during a held occasion");
@@ -2202,6 +2300,9 @@ package prach_bench_pkg;
       wait_reported();
       check_all_registers(" after the held statistic occasions");
       check_counters();
+      $display("%0d LAST_EXCISION reads raced the ends of occasions, %0d of those ends changed held",
+               race_reads_total, race_flips);
+      if (race_flips < 6) fail("fewer than six raced pass ends changed held");
     endtask
 
     task run();
@@ -2212,7 +2313,7 @@ package prach_bench_pkg;
       read_register(CAPABILITY, capability);
       state.lanes = int'(capability[7:0]);
       model.lanes = state.lanes;
-      if (capability[31:8] != 24'd2 || state.lanes < 1 || state.lanes > 8)
+      if (capability[31:8] != 24'(VERSION) || state.lanes < 1 || state.lanes > 8)
         fail($sformatf("CAPABILITY reads %h", capability));
       $display("test %s, seed %0d, %0d lanes, core period %0.6f ns", test_name, seed,
                state.lanes, state.core_period_ns);
