@@ -2012,14 +2012,15 @@ package prach_bench_pkg;
                              bit completed);
       bit seen_new = 0;
       bit seen_old = 0;
+      string when;
       race_reads_total += race_words.size();
       foreach (race_words[i]) begin
         if (race_words[i] === new_word && completed) seen_new = 1;
         else if (race_words[i] === old_word && !seen_new) seen_old = 1;
         else begin
-          fail($sformatf("LAST_EXCISION read %0d racing the end of occasion 0x%02h is %h: %s %h, new %h",
-                         i, number, race_words[i], seen_new ? "after the new word," : "old",
-                         old_word, new_word));
+          when = seen_new ? "after the new word" : "before the new word";
+          fail($sformatf("LAST_EXCISION read %0d racing the end of occasion 0x%02h is %h (%s), old %h, new %h",
+                         i, number, race_words[i], when, old_word, new_word));
           return;
         end
       end
