@@ -67,8 +67,8 @@ metal-equivalence: $(METAL)/final.gds $(BUILD)/stages/hints.lec
 metal-equivalence-selftest: $(METAL)/final.gds $(BUILD)/stages/hints.lec
 	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal-selftest,swap)
 
-# The own checks: the routed layout and its views are release 1.2's; the unused spares stay
-# unclocked and unscanned.
+# The own checks: the routed layout and its views are release 1.2's. Spare flops whose clock pin is
+# still tied stay out of the clock and scan checks; the one that the change takes is judged.
 METAL_CHECK_VARS = ROUTED_DEF=$(METAL)/final.def SCAN_DEF=$(METAL)/final.def FINAL_DB=$(METAL)/final.odb \
 	FINAL_NETLIST=$(METAL)/final.v FINAL_SPEF=$(METAL)/final.spef FLOW_SPEF=$(METAL)/final.spef \
 	CLOCK_DEF=$(METAL)/final.def CLOCK_SPEF=$(METAL)/final.spef VIEWS=$(METAL)/views \

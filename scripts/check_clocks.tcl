@@ -42,7 +42,8 @@ set gates {}
 set latencies {}
 set unclocked {}
 set macro_pins 0
-# Spare flops, named by CHECK_UNCLOCKED, have their clock pins tied until a fix uses them.
+# Spare flops, named by CHECK_UNCLOCKED, have their clock pins tied until a fix uses them; one
+# that a fix took is judged like any other sink.
 set spare_prefix ""
 if {[info exists ::env(CHECK_UNCLOCKED)]} {
   set spare_prefix $::env(CHECK_UNCLOCKED)
@@ -52,8 +53,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
   if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
-    incr spares
-    continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [string match ${spare_prefix}*_lo* [$clock_net getName]]} {
+      incr spares
+      continue
+    }
   }
   set name [$master getName]
   if {![dict exists $gates $name]} {

@@ -267,11 +267,17 @@ def check_scan(results, design, library, settings, rtl, unscanned=None):
                   f"lengths {min(lengths)} to {max(lengths)} (within one flop)")
 
     chained = [element["instance"] for chain in chains for element in chain.flops]
-    # Spare flops stay out of the chains until a fix uses them.
+    # Spare flops stay out of the chains until a fix uses them, that is while their clock pin
+    # is still on one of their cluster's tie nets.
     spares = set()
     if unscanned:
-        spares = {name for name in scan_flops if support.unescape(name).startswith(unscanned)}
-        results.note("scan flops left out by name", f"{len(spares)} named {unscanned}*")
+        tied = {component for net, pins in design.nets.items()
+                if net.startswith(unscanned) and "_lo" in net
+                for component, pin in pins if pin == "CLK"}
+        named = {name for name in scan_flops if support.unescape(name).startswith(unscanned)}
+        spares = named & tied
+        results.note("scan flops left out by name", f"{len(spares)} named {unscanned}* with a tied "
+                     f"clock, {len(named - spares)} such flops in use")
     missing = scan_flops - spares - set(chained)
     twice = len(chained) - len(set(chained))
     results.judge(not missing and not twice, "every scan flop in one chain",
