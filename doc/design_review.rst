@@ -340,3 +340,42 @@ copy without the first-occasion guard on ``pass_hold`` failed it with 21 errors.
      - Plan corrected; skew and hold of those leaves judged again.
      - Sign-off ``clocks`` and ``slack``; own clock check on the ECO
      - closed: E4, skew 31.7 ps (own 34.9 ps), hold +9.5 ps
+
+Release 1.2 review
+------------------
+
+The held-pass status bit (specification and interface), its RTL, its model and the metal-only
+plan (start, difference, the spares that it takes, the new flop's clock leaf and chain, the
+layers and the repair allowed) were read by someone who had no part in them, before the first
+run of the metal-only stage. The reading worked mode changes, resets, reads racing the update and
+abandoned last beams through the RTL and the model, and checked the patch's OR terms, the reused
+nets, the clock leaf and the scan position against release 1.1's netlist. It found no fault in
+the change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - MR-1
+     - The own clock and scan checks left out every flop named ``spare_*``, so the spare flop that
+       becomes ``last_held`` on ``clknet_leaf_94_core_clk`` would have stayed out of the skew
+       figures and of the count of chained flops.
+     - medium
+     - Only spare flops whose clock pin is still on a spare tie net are left out; a used one is
+       judged like any other sink and scan flop.
+     - Own ``check-clocks`` and ``check-floorplan`` on release 1.2
+     - open
+   * - MR-2
+     - Chain 6 (``scan_in[6]``) grows from 989 to 990 flops, all inverting, so ``scan_out[6]``
+       shifts out the complement of what a release 1.1 chain description predicts.
+     - low
+     - The chain lengths and the changed polarity stand in the integration notes, and the shift
+       simulation rebuilds the chains from the DEF.
+     - Own scan shift simulation; integration notes
+     - open
