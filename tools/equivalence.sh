@@ -3,8 +3,9 @@
 set -uo pipefail
 
 usage="usage: tools/equivalence.sh --netlist FILE --stages DIR --work DIR --lanes N --threads N
-       --wall SECONDS [--swap-one-gate] RTL..."
+       --wall SECONDS [--swap-one-gate] [--renames FILE] RTL..."
 swap_one_gate=0
+renames=()
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
@@ -14,6 +15,7 @@ while [ $# -gt 0 ]; do
     --threads) threads=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --swap-one-gate) swap_one_gate=1; shift ;;
+    --renames) renames=(--renames "$2"); shift 2 ;;
     -*) echo "$usage" >&2; exit 2 ;;
     *) break ;;
   esac
@@ -81,7 +83,7 @@ if [ $swap_one_gate = 1 ]; then
   swap=(--swap-pins AO21x1 A1 B)
 fi
 python3 "$tools/netlist_copy.py" "$netlist" "$work/inputs/net.v" --remove-output scan_out \
-    --digest "$work/netlist.sha256" "${swap[@]}" | tee "$work/netlist_copy.log" \
+    --digest "$work/netlist.sha256" "${swap[@]}" "${renames[@]}" | tee "$work/netlist_copy.log" \
   || fail "no copy of $netlist"
 
 cp -r "$stages" "$work/inputs/stages" || fail "cannot copy $stages"

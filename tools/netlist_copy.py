@@ -48,6 +48,21 @@ def swap_pins(text, cell, first_pin, second_pin):
     return text[:instance.start(3)] + swapped + text[instance.end(3):]
 
 
+def rename(text, old, new):
+    """An instance takes the name of the RTL register that it holds, escaped as the netlist
+    writes register names."""
+    escaped = new if re.fullmatch(r"[A-Za-z_]\w*", new) else "\\" + new + " "
+    if re.search(r"^ \S+ %s\s*\(" % re.escape(escaped), text, flags=re.M):
+        sys.exit(f"netlist_copy: an instance is already named {new}")
+    pattern = r"^( \S+ )%s(\s*\()" % re.escape(old)
+    text, count = re.subn(pattern, lambda match: match.group(1) + escaped + match.group(2), text,
+                          count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"netlist_copy: no instance {old}")
+    print(f"netlist_copy: {old} renamed {new}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -56,6 +71,9 @@ def main():
     parser.add_argument("--swap-pins", nargs=3, metavar=("CELL", "PIN", "PIN"),
                         help="swap two input nets of the first instance of CELL")
     parser.add_argument("--digest", metavar="FILE", help="sha256 of the source as read")
+    parser.add_argument("--renames", metavar="FILE",
+                        help="lines CELL NAME: instance CELL takes the name NAME, for a spare flop "
+                             "that holds register NAME")
     arguments = parser.parse_args()
 
     with open(arguments.source, "rb") as source:
@@ -66,6 +84,12 @@ def main():
         text = remove_output(text, port)
     if arguments.swap_pins:
         text = swap_pins(text, *arguments.swap_pins)
+    if arguments.renames:
+        pairs = [line.split() for line in open(arguments.renames) if line.strip()]
+        if not pairs or any(len(pair) != 2 for pair in pairs):
+            sys.exit(f"netlist_copy: {arguments.renames} holds no CELL NAME lines")
+        for old, new in pairs:
+            text = rename(text, old, new)
 
     with open(arguments.copy, "w") as copy:
         copy.write(text)

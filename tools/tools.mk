@@ -37,9 +37,11 @@ EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S ?= 1200
 
 # netlist $(1), synthesis stages $(2), working folder $(3); with $(4) set, one gate of the
-# netlist copy gets two inputs swapped, and the check must then find the difference
+# netlist copy gets two inputs swapped, and the check must then find the difference; file $(5)
+# lists spare flops that take the names of the RTL registers that they hold
 equivalence_check = tools/equivalence.sh --netlist $(1) --stages $(2) --work $(3) --lanes $(LANES) \
-	--threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_S)$(if $(4), --swap-one-gate) $(RTL)
+	--threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_S)$(if $(4), --swap-one-gate)$(if $(5), \
+	--renames $(5)) $(RTL)
 
 # ---------------------------------------------------------------------------------------
 # The project's own checks (checks.mk)
