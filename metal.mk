@@ -60,12 +60,18 @@ metal-picture: $(METAL)/final.gds
 # synthesis leaves its stages beside the netlist
 $(BUILD)/stages/hints.lec: $(BUILD)/synth.v ;
 
-# the routed netlist against the tree's RTL, with the tree's synthesis stages as hints
-metal-equivalence: $(METAL)/final.gds $(BUILD)/stages/hints.lec
-	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal)
+# The routed netlist against the tree's RTL, with the tree's synthesis stages as hints. A spare
+# flop keeps its own name in the layout, so the check's copy gives it the name of the register
+# that it holds, as the change's report lists them.
+$(METAL)/register_names.txt: $(METAL)/metal_changes.tcl
+	awk '$$1 == "added" && $$3 == "on" {print $$4, $$2}' $(METAL)/metal_diff.txt > $@
+	test -s $@
 
-metal-equivalence-selftest: $(METAL)/final.gds $(BUILD)/stages/hints.lec
-	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal-selftest,swap)
+metal-equivalence: $(METAL)/final.gds $(BUILD)/stages/hints.lec $(METAL)/register_names.txt
+	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal,,$(METAL)/register_names.txt)
+
+metal-equivalence-selftest: $(METAL)/final.gds $(BUILD)/stages/hints.lec $(METAL)/register_names.txt
+	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal-selftest,swap,$(METAL)/register_names.txt)
 
 # The own checks: the routed layout and its views are release 1.2's. Spare flops whose clock pin is
 # still tied stay out of the clock and scan checks; the one that the change takes is judged.
