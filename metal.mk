@@ -73,9 +73,10 @@ metal-equivalence: $(METAL)/final.gds $(BUILD)/stages/hints.lec $(METAL)/registe
 metal-equivalence-selftest: $(METAL)/final.gds $(BUILD)/stages/hints.lec $(METAL)/register_names.txt
 	$(call equivalence_check,$(METAL)/final.v,$(BUILD)/stages,build/equivalence/metal-selftest,swap,$(METAL)/register_names.txt)
 
-# The own checks: the routed layout and its views are release 1.2's. Spare flops whose clock pin is
-# still tied stay out of the clock and scan checks; the one that the change takes is judged.
-METAL_CHECK_VARS = ROUTED_DEF=$(METAL)/final.def SCAN_DEF=$(METAL)/final.def FINAL_DB=$(METAL)/final.odb \
+# The own checks: placement and the tree are release 1.0's, the routed layout and its views
+# release 1.2's. Spare flops whose clock pin is still tied stay out of the clock and scan checks;
+# the one that the change takes is judged.
+METAL_CHECK_VARS = BUILD=$(REL10) ROUTED_DEF=$(METAL)/final.def SCAN_DEF=$(METAL)/final.def FINAL_DB=$(METAL)/final.odb \
 	FINAL_NETLIST=$(METAL)/final.v FINAL_SPEF=$(METAL)/final.spef FLOW_SPEF=$(METAL)/final.spef \
 	CLOCK_DEF=$(METAL)/final.def CLOCK_SPEF=$(METAL)/final.spef VIEWS=$(METAL)/views \
 	SIGNOFF_OUT=build/signoff/prach_metal CHECKS=build/checks-metal REPORTS=build/reports-metal \

@@ -10,19 +10,19 @@ that the placement, the clock tree, the power grid and most of the wiring that c
 Sources
 -------
 
-The tree keeps release 1.0's RTL, model, testbench and layout scripts unchanged, so ``make``
-still rebuilds release 1.0 exactly. The change lives in ``eco/`` as patches (``stat_hold.patch``
-for the RTL and the model, ``stat_hold_bench.patch`` for the testbench). ``make eco-src`` copies
-the sources into ``build/eco/src`` and applies the patches there, and everything of release 1.1
-(synthesis, the bench, coverage and mutants in sign-off, the reset simulation) reads that copy.
-``eco/design.json`` is the design description of the patched copy, which the sign-off
-configuration ``signoff/prach_eco.toml`` names.
+At release 1.1 (``3242daa``) the tree kept release 1.0's RTL, model, testbench and layout
+scripts unchanged, so ``make`` still rebuilt release 1.0 exactly, and the change lived in
+``eco/`` as patches (``stat_hold.patch`` for the RTL and the model, ``stat_hold_bench.patch`` for
+the testbench). ``make eco-src`` copied the sources into ``build/eco/src`` and applied the
+patches there, and everything of release 1.1 read that copy. From release 1.2 the patches are
+folded into the tree (section Sources and bases below).
 
 The start
 ---------
 
-The start is release 1.0's final database, ``build/flow/final.odb``, rebuilt by ``make`` from the
-tree at the thread count of its sign-off (eight, whatever ``THREADS`` the ECO itself runs at). The
+The start is release 1.0's final database, rebuilt by ``make`` at the thread count of its
+sign-off (eight, whatever ``THREADS`` the ECO itself runs at); at release 1.1 from the tree in
+``build/flow``, from release 1.2 from release 1.0's committed netlist in ``build/rel10``. The
 rebuild is deterministic, and its DEF equals that of a rebuild of the release commit byte for
 byte (run E1). ``eco/release-1.0.sha256`` holds the checksums of the released ``final.def`` and
 ``final.v``, and the ECO stops unless the rebuilt start matches them, so a start that drifted

@@ -1057,6 +1057,79 @@ The constrained check passes as well (run E2) and finds no register clock pin wi
 so the tied clock pins need no entry either. The flow's own ``check_setup`` does list the 256 tied
 clock pins as unclocked register pins, and that listing is expected.
 
+Spares in use
+~~~~~~~~~~~~~
+
+Release 1.2 takes 12 spares in three clusters beside the register file for ``LAST_EXCISION.held``
+and ``CAPABILITY.version`` 3 (run M4). The mapped data cone of the new register already holds the
+reset, so the flop's AND2 takes that one net on both inputs and acts as a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Use
+   * - ``spare_r3c8``
+     - ``flop1``, ``rst1``, ``nand1``, ``nor1``, ``inv0``, ``inv1``, ``inv2``, ``mux2``
+     - ``last_held`` and its reset gate, its output inverted, ``pass_hold & ~reset`` for its
+       cone, the held term of ``rdata[17]``, the version term of ``rdata[8]``
+   * - ``spare_r2c8``
+     - ``nor1``, ``inv1``, ``mux2``
+     - the rest of ``rdata[17]``'s term and its OR, the decode inverter of ``rdata[8]``
+   * - ``spare_r3c7``
+     - ``mux2``
+     - ``last_held``'s data mux
+
+.. list-table:: Spares left after release 1.2
+   :header-rows: 1
+
+   * - Cell
+     - Placed
+     - Used
+     - Left
+   * - ``INVx1_ASAP7_75t_L``
+     - 256
+     - 3
+     - 253
+   * - ``INVx2_ASAP7_75t_L``
+     - 128
+     - 1
+     - 127
+   * - ``BUFx2_ASAP7_75t_L``
+     - 256
+     - 0
+     - 256
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 256
+     - 1
+     - 255
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 256
+     - 2
+     - 254
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 128 each
+     - 0
+     - 128 each
+   * - ``AO22x1_ASAP7_75t_L``
+     - 128
+     - 3
+     - 125
+   * - ``AND2x2_ASAP7_75t_L``
+     - 256
+     - 1
+     - 255
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 256
+     - 1
+     - 255
+
+Cluster ``spare_r3c8`` has only ``buf0``, ``buf1``, ``nand0``, ``nor0``, ``aoi21``, ``oai21``,
+``xor2``, ``flop0`` and ``rst0`` left, with no inverter, and ``spare_r2c8`` lacks its ``mux2``,
+so a later fix in the register file reaches one cluster further. The ties of all three clusters still
+drive the unused inputs.
+
 Vt and sizing
 -------------
 
