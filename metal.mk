@@ -29,13 +29,21 @@ $(METAL)/metal_logic.inputs: $(METAL)/metal_changes.tcl flow/metal_logic.tcl $(F
 $(METAL)/metal_logic.odb: $(METAL)/metal_logic.inputs
 	METAL_START=$(ECO)/final.odb $(call layout_run_in,$(METAL),metal_logic)
 
+# the repair, by spare buffers and wiring only
+$(METAL)/metal_repair.inputs: $(METAL)/metal_logic.odb flow/metal_repair.tcl $(FLOW_COMMON) \
+		flow/eco_common.tcl $(S)/route.tcl $(S)/metal.tcl FORCE
+	$(hash_inputs)
+
+$(METAL)/metal_repair.odb: $(METAL)/metal_repair.inputs
+	$(call layout_run_in,$(METAL),metal_repair)
+
 # the final database, netlist and parasitics, with the start's fill
-$(METAL)/final.inputs: $(METAL)/metal_logic.odb flow/final.tcl $(FLOW_COMMON) $(S)/floorplan.tcl \
+$(METAL)/final.inputs: $(METAL)/metal_repair.odb flow/final.tcl $(FLOW_COMMON) $(S)/floorplan.tcl \
 		$(S)/route.tcl FORCE
 	$(hash_inputs)
 
 $(METAL)/final.odb: $(METAL)/final.inputs
-	FINAL_FROM=metal_logic $(call layout_run_in,$(METAL),final)
+	FINAL_FROM=metal_repair $(call layout_run_in,$(METAL),final)
 
 $(METAL)/final.gds: $(METAL)/final.odb flow/merge_gds.py
 	$(merge_gds) $(METAL)/final.def $@
@@ -90,7 +98,8 @@ metal-checks-selftest:
 
 # the spares that the change takes, over the layout, for the README
 $(METAL)/metal.png: $(METAL)/final.odb flow/eco_picture.py
-	$(PYTHON_EXE) flow/eco_picture.py $(METAL)/final.def $(METAL)/lef $@ $(METAL)/metal_changes.tcl
+	cat $(METAL)/metal_changes.tcl $(METAL)/metal_repair_changes.tcl > $(METAL)/metal_all_changes.tcl
+	$(PYTHON_EXE) flow/eco_picture.py $(METAL)/final.def $(METAL)/lef $@ $(METAL)/metal_all_changes.tcl
 
 metal-readme-pictures: $(METAL)/metal.png
 	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb readme-picture
