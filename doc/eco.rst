@@ -214,8 +214,9 @@ any change of the database).
      - ``SDFHx1`` and its ``AND2`` reset gate, ``INV``, ``NAND2``, ``INV``, ``AO22``
 
 Twelve spares in three clusters (``spare_r2c8``, ``spare_r3c7``, ``spare_r3c8``) beside the
-register file. The reset gate in front of the spare flop takes the data on both inputs, because
-the mapped cone already holds the reset term.
+register file take the change, and the repair below adds one buffer (``spare_r5c1_buf0``). The
+reset gate in front of the spare flop takes the data on both inputs, because the mapped cone
+already holds the reset term.
 
 Each spare takes the nearest free spare of its kind to the pins that it connects. The spare flop
 is ``spare_r3c8_flop1``.
@@ -237,17 +238,39 @@ Routing and masks
 The stage ``metal_logic`` takes release 1.1's final database with its fill, makes the edits,
 destroys the wires of every net that gained or lost a pin (the spares' tie nets, the reused logic
 nets, the clock leaf, the scan nets), and routes them again incrementally on the release's layers.
-It stops if any cell differs from the start in name, kind or place. The layers whose shapes
-change are measured from the two DEFs, and every other layer is held by the ``frozen`` check's
-``layers`` list. The final stage writes the database, netlist and parasitics without touching
-fill.
+It stops if any cell differs from the start in name, kind or place. The final stage writes the
+database, netlist and parasitics without touching fill. ``scripts/metal_frozen.py`` then compares
+the shapes of every net, layer by layer, between the start and final DEFs, and writes the
+``frozen`` table with every layer that kept its shapes.
+
+In run M6 the change routed 31 nets again and the router moved seven neighbours with them. The
+long ``pass_hold`` route, the scan enable net and a few neighbours reach M7, so M1 to M7 and V1
+to V6 change (13 masks) and V7, M8, V8, M9 and V9 are kept. Limiting the change's global routes
+to M5 did not keep the detailed router off M6 and M7, and limiting the detailed router too broke
+every existing wire above M5 (run M5).
 
 Timing repair
 -------------
 
 Only wiring may repair timing: another route of a net, a spare buffer or inverter in a net, or a
-different spare. Vt swaps and sizing change base layers and are not allowed. The new paths are
-short except one: ``pass_hold`` comes from the combiner, and the inverter of release 1.1 that
-gives it (``eco_stat_hold_cell_238``, an ``INVx1`` at 27, 89 um) is about 150 um of route from the
-register file. If that wire breaks the slew limit or the path's setup, a spare ``BUFx2`` from a
-cluster on the way splits it. The release's setup margin at SS is +30.4 ps on other paths.
+different spare. Vt swaps and sizing change base layers and are not allowed. The stage
+``metal_repair`` extracts the routed change, and every net of the change that sees more than the
+library's 320 ps maximum transition at SS gets the free spare ``BUFx2`` nearest to its driver,
+which takes the loads farther than 40 um. Then it routes the touched nets again, with the same
+check that no cell changed.
+
+In run M4 one net broke the limit: ``pass_hold`` comes from the combiner through release 1.1's
+``INVx1`` (``eco_stat_hold_cell_238``, at 27, 89 um), and its new load ``spare_r3c8_nand1`` is
+about 150 um away (357 ps at the far pin). The repair put ``spare_r5c1_buf0`` beside the
+inverter, and the far load moved to its output. The sign-off's worst setup slack then moved from
++30.4 to +29.7 ps on the same path (``rpt_tready`` to ``head_data[1]``), because the input
+delays' reference register changed with the new sink, as in run M2; the data path and capture
+clock did not change.
+
+Equivalence
+-----------
+
+The sign-off's ``equiv`` and ``rtl`` pair registers by function and pass. The team's own proof
+pairs registers by name, and left ``last_held`` without a partner under its spare name (exit 2,
+undecided). Its netlist copy now gives the spare flop the register's name, from the change's
+report, and the proof passes.

@@ -8,6 +8,45 @@ north-south bands, and power enters through M9 straps. The outline, macro placem
 clock structure are described in the specification (Floorplan, Power grid, and Clock tree, clock
 gating and scan), and what the ports and registers do in the interface specification.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one status bit in metal alone, with spare cells that release 1.1 placed, on
+release 1.1's routed layout. The base layers, pins and outline are release 1.1's, so only metal
+and via masks change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Registers
+     - ``LAST_EXCISION`` bit 17, ``held`` (RO, reset 0): whether the last completed excision pass
+       screened against a held statistic (interface specification, Register port).
+       ``CAPABILITY.version`` reads 3. Nothing else changes for software.
+   * - Masks
+     - M1 to M7 and V1 to V6 change; V7, M8, V8, M9 and V9 do not, and neither does any base
+       layer (cells, fill and their places), which the sign-off's ``frozen`` check holds
+   * - Ports, pin shapes, outline
+     - Unchanged (``frozen``: ``pins``, ``pin_order``, ``outline``, ``ports``)
+   * - Routing obstructions
+     - The LEF's obstructions on M1 to M7 follow the 38 nets routed again; the M7 bands keep
+       their gaps and the M8 and M9 straps are unchanged
+   * - Timing views
+     - The same arcs on the same pins, written from the release 1.2 layout
+   * - Clocks and scan
+     - The tree keeps every cell, place and net and gains one sink (the spare flop
+       ``spare_r3c8_flop1`` on ``clknet_leaf_94_core_clk``). Chain 6 (``scan_in[6]`` to
+       ``scan_out[6]``) grows from 989 to 990 flops, the others stay at 989. Every scan flop
+       inverts, so ``scan_out[6]`` now shifts out the complement of what a release 1.1 chain
+       description predicts: regenerate the chain description and patterns from release 1.2's
+       DEF
+   * - Spare cells
+     - 13 of the 2,432 spares are used (12 for the change, one buffer for the repair); the rest
+       stay tied (specification, Spare cells)
+
+The views of release 1.2 come from ``make metal-views`` into ``build/metal/views``.
+
 Release 1.1
 -----------
 

@@ -1061,7 +1061,7 @@ Spares in use
 ~~~~~~~~~~~~~
 
 Release 1.2 takes 12 spares in three clusters beside the register file for ``LAST_EXCISION.held``
-and ``CAPABILITY.version`` 3 (run M4). The mapped data cone of the new register already holds the
+and ``CAPABILITY.version`` 3, and one buffer near the combiner for the repair (runs M4 and M6). The mapped data cone of the new register already holds the
 reset, so the flop's AND2 takes that one net on both inputs and acts as a buffer.
 
 .. list-table::
@@ -1080,6 +1080,9 @@ reset, so the flop's AND2 takes that one net on both inputs and acts as a buffer
    * - ``spare_r3c7``
      - ``mux2``
      - ``last_held``'s data mux
+   * - ``spare_r5c1``
+     - ``buf0``
+     - the repair's buffer on the 150 um ``pass_hold`` route to ``spare_r3c8_nand1``
 
 .. list-table:: Spares left after release 1.2
    :header-rows: 1
@@ -1098,8 +1101,8 @@ reset, so the flop's AND2 takes that one net on both inputs and acts as a buffer
      - 127
    * - ``BUFx2_ASAP7_75t_L``
      - 256
-     - 0
-     - 256
+     - 1
+     - 255
    * - ``NAND2x1_ASAP7_75t_L``
      - 256
      - 1
@@ -1127,7 +1130,7 @@ reset, so the flop's AND2 takes that one net on both inputs and acts as a buffer
 
 Cluster ``spare_r3c8`` has only ``buf0``, ``buf1``, ``nand0``, ``nor0``, ``aoi21``, ``oai21``,
 ``xor2``, ``flop0`` and ``rst0`` left, with no inverter, and ``spare_r2c8`` lacks its ``mux2``,
-so a later fix in the register file reaches one cluster further. The ties of all three clusters still
+so a later fix in the register file reaches one cluster further. The ties of all four clusters still
 drive the unused inputs.
 
 Vt and sizing
