@@ -59,8 +59,13 @@ metal-frozen: $(METAL)/prach_metal.frozen.toml
 	cp $< signoff/prach_metal.frozen.toml
 
 # views and the picture by the release flow's rules, told that the final database is made
-metal-views: $(METAL)/final.gds
+# The release rules take the final database as made, so the views are redone whenever the GDS is.
+metal-views: $(METAL)/views.stamp
+
+$(METAL)/views.stamp: $(METAL)/final.gds
+	rm -f $(METAL)/views.done
 	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb -o $(METAL)/final.gds views
+	touch $@
 
 metal-picture: $(METAL)/final.gds
 	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb $(METAL)/final.png

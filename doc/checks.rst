@@ -216,6 +216,18 @@ that name (``CHECK_UNCLOCKED``), each with a count. Without those options both c
 ECO's layout, the chain check with 256 flops unchained and the clock check with 256 sinks without
 a clock (run E4).
 
+Release 1.2
+-----------
+
+``make metal-checks`` runs them on release 1.2's layout in ``build/metal``, with release 1.0's
+placement stages from ``build/rel10`` (which the later releases keep) and the tree's RTL. A spare
+flop is left out of the chain count and the clock check only while its clock pin is still on its
+cluster's tie net, so the flop that release 1.2 takes (``spare_r3c8_flop1``) is judged like any
+other scan flop and sink. Before that, both checks left out every flop named ``spare_``. On a copy
+of release 1.2's DEF with that flop taken out of chain 6 (its successor back on its predecessor,
+its scan input on the tie net) the floorplan check fails ``every scan flop in one chain`` with
+15,824 of 15,825 chained, and it passes on the real DEF.
+
 ``scripts/eco_windows.py`` lists the sign-off's DRC windows that the ECO touches (a new, removed,
 moved or resized cell, changed fill, or a net routed differently), and ``scripts/drc_windows.py
 --touched`` counts how many of them the DRC draws have checked, failing while any is left

@@ -369,13 +369,15 @@ the change itself.
      - medium
      - Only spare flops whose clock pin is still on a spare tie net are left out; a used one is
        judged like any other sink and scan flop.
-     - Own ``check-clocks`` and ``check-floorplan`` on release 1.2
-     - open
+     - Own ``check-clocks`` and ``check-floorplan`` on release 1.2 (run M6: 255 spares left out,
+       the used flop judged; the floorplan check fails on a copy with it unchained)
+     - closed
    * - MR-2
      - Chain 6 (``scan_in[6]``) grows from 989 to 990 flops, all inverting, so ``scan_out[6]``
        shifts out the complement of what a release 1.1 chain description predicts.
      - low
      - The chain lengths and the changed polarity stand in the integration notes, and the shift
        simulation rebuilds the chains from the DEF.
-     - Own scan shift simulation; integration notes
-     - open
+     - Own scan shift simulation (run M6, 18 of 18 items, chain 6 of 990 flops); integration
+       notes, Release 1.2
+     - closed

@@ -412,6 +412,61 @@ each lane count have a page of their own (Cells for each lane count).
      -
      -
      - Windows that the ECO touches, and their coverage (runs/DRC.rst)
+   * - M1
+     - 2026-12-24
+     - Sign-off rtl on release 1.1's stage netlists and partial edit sets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - The rtl item of release 1.1 is a fault of the check (runs/M1.rst)
+   * - M2
+     - 2026-12-24
+     - Timing of releases 1.0 and 1.1 on their worst path
+     - +28.4 / +30.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - The 2 ps are the input delays' reference register (runs/M2.rst)
+   * - M3
+     - 2026-12-24
+     - Releases 1.0 and 1.1 rebuilt to their final DEFs (3242daa, and from eco/)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Both equal to the released checksums (runs/M3.rst)
+   * - M4
+     - 2026-12-24
+     - Release 1.2 by metal alone through the GDS, and the sign-off
+     - +28.4 flow
+     - 0
+     - +10.0 flow
+     - 
+     - 0
+     - 68.0% of the core
+     - 93,851 (78,567 synthesized)
+     - electrical failed on one net, the long pass_hold route (runs/M4.rst)
+   * - M5
+     - 2026-12-24
+     - metal_logic with the change's routes limited to M5
+     - 
+     - 
+     - 
+     - 
+     - 0 / 49,653
+     - 
+     - 
+     - M6 and M7 still change; settings taken out (runs/M5.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
