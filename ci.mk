@@ -42,7 +42,7 @@ signoff:
 	$(MAKE) THREADS=8 metal-finish metal-views metal-picture
 	$(MAKE) metal-equivalence
 	verdict=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_metal || verdict=$$?; \
-	  $(MAKE) metal-checks || verdict=1; exit $$verdict
+	  $(MAKE) metal-checks || verdict=1; $(MAKE) metal-drc-windows || verdict=1; exit $$verdict
 
 # the chip's bump points on the M9 straps, for the drop analysis
 power-sources: $(REL10)/release.sha256 scripts/power_sources.py

@@ -77,6 +77,9 @@ $(ECO)/final.odb: $(ECO)/final.inputs
 $(ECO)/eco_logic.odb $(ECO)/eco_spares.odb $(ECO)/eco_setup.odb $(ECO)/final.odb: \
 	THREADS = $(RELEASE_THREADS)
 
+$(ECO)/final.gds: $(ECO)/release.sha256 flow/merge_gds.py
+	$(merge_gds) $(ECO)/final.def $@
+
 $(ECO)/release.sha256: $(ECO)/final.odb eco/release-1.1.sha256
 	sha256sum --check --quiet eco/release-1.1.sha256 || \
 	  { echo "the rebuilt layout is not release 1.1's"; exit 1; }

@@ -4,7 +4,7 @@
 METAL := build/metal
 
 .PHONY: metal-finish metal-views metal-picture metal-equivalence metal-frozen metal-checks \
-	metal-checks-selftest metal-readme-pictures
+	metal-checks-selftest metal-readme-pictures metal-drc-windows
 
 ifneq ($(BUILD),$(METAL))
 
@@ -109,6 +109,15 @@ $(METAL)/metal.png: $(METAL)/final.odb flow/eco_picture.py
 metal-readme-pictures: $(METAL)/metal.png
 	$(MAKE) BUILD=$(METAL) -o $(METAL)/final.odb readme-picture
 	convert $(METAL)/metal.png -resize 800x -colors 16 PNG8:doc/images/prach_metal.png
+
+# The touched windows that no draw of the sign-off's drc reaches (runs/DRC.rst) go through the
+# platform's deck here, release 1.2 against release 1.1.
+DRC_UNREACHED ?= 3,8
+
+metal-drc-windows: $(METAL)/final.gds $(ECO)/final.gds scripts/drc_window_diff.py
+	printf '%s\n' $(DRC_UNREACHED) > $(METAL)/drc_unreached.txt
+	$(PYTHON_EXE) scripts/drc_window_diff.py $(ECO)/final.gds $(METAL)/final.gds $(METAL)/final.def \
+	  $(METAL)/drc_unreached.txt build/drc-windows-metal
 
 # the DRC windows that the change touches, for the DRC draws (runs/DRC.rst)
 $(METAL)/touched_windows.txt: $(METAL)/final.odb scripts/eco_windows.py
