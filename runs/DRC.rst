@@ -87,3 +87,41 @@ spare clusters and few signal wires stand:
 
 Covering every touched window was the aim. It stands open for these 26, and 90 windows of the
 die are not checked on release 1.1.
+
+Release 1.2
+-----------
+
+The metal-only change touches 41 of the 425 windows: no cell or fill changes, so only the windows
+crossed by the 38 nets whose shapes differ from release 1.1's (``make
+build/metal/touched_windows.txt``). The sign-off picks the same 85 windows for a seed whatever the
+layout (seed 17 drew the same windows on release 1.2 as on release 1.1), so the seeds were chosen
+from release 1.1's draws to cover the touched windows, and run on the layout of run M6, which the
+closing run S7 rebuilt byte for byte:
+
+    signoff run signoff/prach_metal.toml --only drc --seed N -j 3 --out build/signoff-drc12-N   (-j 2 for 18, 21 and 8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows checked
+     - Touched windows checked
+   * - M6 and S7 (default draw)
+     - 85
+     - 13 of 41
+   * - and seeds 17, 13, 11, 15, 14, 18, 21 and 8
+     - 297 (expected from the seeds' windows on release 1.1; counted below)
+     - 40 of 41 (all but 3,8)
+
+Every draw passed with no judged marker. Window 3,8 (x 30 to 40 um, y 80 to 90 um, beside the
+north-west buffer-row SRAM, crossed by the long ``pass_hold`` route) was not drawn by any of 35
+seeds (the default, 1 to 34; seeds 22 to 34 only as far as the window cut, which comes first, and
+then stopped), and neither were 74 other windows, mostly over the buffer row's SRAMs; the sampler appears never to
+pick them. ``make metal-drc-windows`` (``scripts/drc_window_diff.py``) stands in for window 3,8:
+the platform's KLayout deck on a clip of the window from release 1.1's and release 1.2's GDS finds
+2,594 markers of four stock rules (``M4.W.3`` and three via enclosure rules) in both and none
+added. On a copy with slivers on M2 and M5 it fails with ``M2.W.1`` and ``M5.W.1``.
+
+The draws of release 1.2 repeat windows of release 1.1's seeds, so the windows of the die that no
+completed draw has checked are release 1.1's 90 (column,row from the south-west), of which 3,8
+is the only one that release 1.2 touches: 0,8 0,9 0,10 0,11 0,12 0,13 0,14 0,15 0,16 1,10 1,12 1,16 3,8 3,10 3,11 3,12 3,13 3,14 3,15 3,16 4,9 4,11 4,12 4,13 4,14 6,9 6,10 6,11 6,12 6,13 6,15 7,0 7,1 7,8 7,9 7,10 7,11 7,12 7,13 7,14 7,15 7,16 8,10 8,11 8,14 8,15 8,16 9,16 11,0 11,1 11,2 11,4 11,9 11,10 11,13 11,14 11,15 12,9 12,10 12,11 12,12 12,13 12,14 12,15 12,16 13,9 13,11 13,12 13,13 13,14 13,15 13,16 15,13 16,9 16,10 16,11 16,13 16,14 16,15 16,16 20,0 21,0 21,1 21,2 21,6 21,7 21,8 22,1 22,2 24,16.

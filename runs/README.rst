@@ -467,6 +467,39 @@ each lane count have a page of their own (Cells for each lane count).
      - 
      - 
      - M6 and M7 still change; settings taken out (runs/M5.rst)
+   * - M6
+     - 2026-12-24
+     - Release 1.2 with the repair stage, and the whole sign-off
+     - +29.7
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 68.0% of the core
+     - 93,851 (78,670 synthesized)
+     - 30 checks pass, record asks for the first --record run (runs/M6.rst)
+   * - S7
+     - 2026-12-24
+     - make signoff from a clean checkout of 0ce91d8
+     - +29.7
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 68.0% of the core
+     - 93,851 (78,670 synthesized)
+     - SIGNOFF PASS, every own check passes (runs/S7.rst)
+   * - DRC12
+     - 2026-12-24
+     - Sign-off drc with further seeds on the layout of M6 (equal to S7), and the own window DRC
+     - 
+     - 
+     - 
+     - 
+     - 0 judged
+     - 
+     - 
+     - Windows that the change touches, and their coverage (runs/DRC.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

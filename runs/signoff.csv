@@ -31,3 +31,19 @@ prach_eco,setup_slack_ns,0.030375
 prach_eco,synth_cells,78797
 prach_eco,timed_endpoints,65834
 prach_eco,wire_length_um,518436
+prach_metal,bench_lanes,2
+prach_metal,bench_occasion_cycles,131072
+prach_metal,cell_area_um2,14554.1
+prach_metal,core_area_um2,40157.3
+prach_metal,die_area_um2,41045.5
+prach_metal,excepted_endpoints,402
+prach_metal,exceptions,19
+prach_metal,hold_slack_ns,0.009483
+prach_metal,lane_cycles_per_occasion,262144
+prach_metal,max_delays_ns,17.6667
+prach_metal,period_ns,0.666667
+prach_metal,power_mw,157.779
+prach_metal,setup_slack_ns,0.029726
+prach_metal,synth_cells,78670
+prach_metal,timed_endpoints,65838
+prach_metal,wire_length_um,518786
