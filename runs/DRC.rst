@@ -110,10 +110,10 @@ closing run S7 rebuilt byte for byte:
      - 85
      - 13 of 41
    * - and seeds 17, 13, 11, 15, 14, 18, 21 and 8
-     - 297 (expected from the seeds' windows on release 1.1; counted below)
+     - 297
      - 40 of 41 (all but 3,8)
 
-Every draw passed with no judged marker. Window 3,8 (x 30 to 40 um, y 80 to 90 um, beside the
+Every draw passed with no judged marker. ``scripts/drc_windows.py --touched`` on the nine draws: checked 297 of 425, touched 41, checked 40, not checked 3,8. Window 3,8 (x 30 to 40 um, y 80 to 90 um, beside the
 north-west buffer-row SRAM, crossed by the long ``pass_hold`` route) was not drawn by any of 35
 seeds (the default, 1 to 34; seeds 22 to 34 only as far as the window cut, which comes first, and
 then stopped), and neither were 74 other windows, mostly over the buffer row's SRAMs; the sampler appears never to
