@@ -86,3 +86,7 @@ README argues that no input can show it).
 The own window DRC of window 3,8 (``make metal-drc-windows``) came after this commit, and ran on
 run M6's layout, whose DEF equals this run's (the GDS files differ only in their date records). It
 passed: no marker added, 2,594 stock markers in both releases.
+
+CI: ``.ci/run`` in a fresh clone of ``65dbc33`` (the code of release 1.2's commit; what follows it
+changes records only) with an empty ``HOME`` passed in 2,525 s, beside three DRC draws. An earlier
+attempt stopped after 6 minutes when the machine's disk filled during the DRC draws.

@@ -29,7 +29,7 @@ for the change, and one buffer near the combiner for the repair.
 Release 1.2 is **signed off**: its closing run S7, `make signoff SIGNOFF_FLAGS="--record -j 8"`
 from a clean checkout of commit `0ce91d8` with an empty build folder, gave `SIGNOFF PASS` with
 every own check passing (one listed miss, as in releases 1.0 and 1.1). `signoff/pending` is
-empty. The `rtl` item that release 1.1 left open as a fault of the check (run M1) passes on release
+empty. `make ci` through `.ci/run` passed in a fresh clone with an empty `HOME` (2,525 s, runs/S7.rst). The `rtl` item that release 1.1 left open as a fault of the check (run M1) passes on release
 1.2.
 
 The figures of release 1.2 come from S7, those of release 1.1 from S6 and of release 1.0 from S5.
@@ -89,7 +89,7 @@ What was judged on less than the whole, or is listed as a miss:
 |---|---|---|---|
 | 1.0 | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611` |
 | 1.1 | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa` |
-| 1.2 | RELCOMMIT | closing run S7 on `0ce91d8` (`runs/S7.rst`) | `make signoff` on this tree |
+| 1.2 | `1df9e6b` (tag `v1.2` where tags are fetched); the next commit adds only this README's release line and the CI record | closing run S7 on `0ce91d8` (`runs/S7.rst`) | `make signoff` on this tree |
 
 In this tree `make` builds release 1.2 as the chain of all three: release 1.0's layout from its
 committed synthesized netlist (`build/rel10`), release 1.1's ECO on it from its committed netlist
