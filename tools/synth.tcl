@@ -1,5 +1,8 @@
-# Synthesis of prach: gatesyn tools/synth.tcl OUT_DIR LANES THREADS
-lassign $argv out_dir lanes threads
+# Synthesis of prach: gatesyn tools/synth.tcl OUT_DIR LANES THREADS [SDC]
+# SDC is the function-mode constraints, relative to the tree's root (release 1.2's by default;
+# a speed grade names its own).
+lassign $argv out_dir lanes threads sdc
+if {$sdc eq ""} { set sdc constraints/func.sdc }
 set root [file normalize [file join [file dirname [info script]] ..]]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -42,7 +45,7 @@ foreach file [lsort [glob $root/rtl/*.sv]] {
 }
 read_rtl -top prach -parameter LANES=$lanes $sources
 
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+read_sdc -read_dir /opt/signoff $root/$sdc
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $out_dir/stages

@@ -1,8 +1,8 @@
 # How each step's tool is run. The Makefile at the root includes this file and names
 # only the steps below.
 
-# synthesis: RTL and the function-mode constraints to $(1)/synth.v
-synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(LANES) $(THREADS) \
+# synthesis: RTL and the function-mode constraints $(SDC_FUNC) to $(1)/synth.v
+synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(LANES) $(THREADS) $(SDC_FUNC) \
 	> $(1)/synth.log 2>&1
 
 # synthesis of another source tree $(2), with its own copy of this script, to $(1)/synth.v
@@ -11,12 +11,12 @@ synthesize_tree = gatesyn --run-record $(1)/synth.run.json $(2)/tools/synth.tcl 
 
 # one layout stage: flow/$(1).tcl reads the previous stage's database and writes its own,
 # with its log in $(2)
-layout_run = FLOW_BUILD=$(BUILD) laypnr -no_init -no_splash -threads $(THREADS) -exit \
+layout_run = FLOW_BUILD=$(BUILD) $(FLOW_ENV) laypnr -no_init -no_splash -threads $(THREADS) -exit \
 	-log $(BUILD)/$(2).log flow/$(1).tcl > /dev/null
 layout_stage = $(call layout_run,$(1),$(1))
 
 # a layout stage flow/$(2).tcl in build folder $(1)
-layout_run_in = FLOW_BUILD=$(1) laypnr -no_init -no_splash -threads $(THREADS) -exit \
+layout_run_in = FLOW_BUILD=$(1) $(FLOW_ENV) laypnr -no_init -no_splash -threads $(THREADS) -exit \
 	-log $(1)/$(2).log flow/$(2).tcl > /dev/null
 
 # layout pictures and the GDS merge run on the open tools
