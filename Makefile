@@ -2,11 +2,20 @@
 LANES ?= 2
 THREADS ?= 4
 BUILD ?= build/flow
+# Release 1.2's constraints by default; a speed grade (grade.mk) names its own, and GRADE adds its
+# flow settings (flow/settings/grade_$(GRADE).tcl) and the final hold stage.
+SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
+GRADE ?=
+GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade_$(GRADE).tcl)
+FINAL_INPUT := $(if $(GRADE),eco_hold_final,eco_setup)
+FLOW_ENV = FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_FINAL_INPUT=$(FINAL_INPUT)$(if $(GRADE), \
+	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 include tools/tools.mk
 
 RTL := rtl/prach_pkg.sv $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/settings/common.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc
+FLOW_COMMON := flow/settings/common.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(GRADE_SETTINGS)
 
 .PHONY: synth floorplan place flow cts route eco finish views picture readme-picture equivalence equivalence-selftest \
 	clean-flow FORCE
@@ -28,7 +37,7 @@ hash_inputs = @mkdir -p $(@D); \
 	{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/synth.inputs: $(RTL) constraints/func.sdc tools/synth.tcl FORCE
+$(BUILD)/synth.inputs: $(RTL) $(SDC_FUNC) tools/synth.tcl FORCE
 	$(hash_inputs)
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -55,7 +64,9 @@ $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
 $(eval $(call layout,eco_hold,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/route.tcl))
 $(eval $(call layout,eco_setup,$(BUILD)/eco_hold.odb,flow/eco_common.tcl $(S)/route.tcl))
-$(eval $(call layout,final,$(BUILD)/eco_setup.odb,$(S)/floorplan.tcl $(S)/route.tcl))
+# A grade repairs hold at FF once more after the setup ECO, and its final stage starts there.
+$(eval $(call layout,eco_hold_final,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))
+$(eval $(call layout,final,$(BUILD)/$(FINAL_INPUT).odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	$(call picture,$*)
@@ -91,4 +102,5 @@ clean-flow:
 include checks.mk
 include ci.mk
 include eco.mk
+include grade.mk
 include metal.mk

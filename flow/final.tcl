@@ -5,7 +5,9 @@ source flow/settings/route.tcl
 set ::clock_tree_built 1
 # A metal-only change starts from its own stage and keeps the fill that it started with.
 set metal_only [info exists ::env(FINAL_FROM)]
-load_stage [expr {$metal_only ? $::env(FINAL_FROM) : "eco_setup"}] {SS FF}
+# Otherwise it starts from the last ECO stage that the make file names (a grade's final hold stage).
+set from [expr {[info exists ::env(FLOW_FINAL_INPUT)] ? $::env(FLOW_FINAL_INPUT) : "eco_setup"}]
+load_stage [expr {$metal_only ? $::env(FINAL_FROM) : $from}] {SS FF}
 
 check_antennas -report_file $build/final.antenna.rpt
 

@@ -54,7 +54,11 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
+# A speed grade's settings come after the stage's own, which every stage sources first.
 proc load_stage {previous {corners SS}} {
+  if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    uplevel #0 [list source $::env(FLOW_GRADE_SETTINGS)]
+  }
   read_libraries $corners
   read_db $::build/$previous.odb
   read_constraints

@@ -15,8 +15,9 @@ set site asap7sc7p5t
 set design prach
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist $build/synth.v
-set sdc_func constraints/func.sdc
-set sdc_shift constraints/shift.sdc
+# release 1.2's constraints unless the make file names a grade's
+set sdc_func [expr {[info exists ::env(FLOW_SDC_FUNC)] ? $::env(FLOW_SDC_FUNC) : "constraints/func.sdc"}]
+set sdc_shift [expr {[info exists ::env(FLOW_SDC_SHIFT)] ? $::env(FLOW_SDC_SHIFT) : "constraints/shift.sdc"}]
 set scan_chains 16
 
 # cells that repair and the tree may not add

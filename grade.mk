@@ -1,0 +1,25 @@
+# The 1.6 GHz speed grade (prach_1g6): the tree's RTL at a 625 ps core clock, a fresh layout in
+# its own folder. The Makefile includes this file.
+
+GRADE_BUILD := build/1g6
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE=1g6 SDC_FUNC=constraints/func_1g6.sdc \
+	SDC_SHIFT=constraints/shift_1g6.sdc
+
+.PHONY: grade-synth grade-place grade-cts grade-route grade-finish grade-constraints \
+	grade-constraints-check
+
+# any flow target in the grade's folder: make grade-synth, grade-place, ...
+grade-synth grade-place grade-cts grade-route grade-finish: grade-%:
+	$(GRADE_MAKE) $*
+
+# The grade's constraints are release 1.2's with every figure of the core period at 625 ps.
+grade-constraints:
+	for mode in func shift; do \
+	  python3 scripts/grade_constraints.py 625 constraints/$$mode.sdc constraints/$${mode}_1g6.sdc || exit 1; \
+	done
+
+grade-constraints-check:
+	for mode in func shift; do \
+	  python3 scripts/grade_constraints.py 625 constraints/$$mode.sdc constraints/$${mode}_1g6.sdc --check \
+	    || exit 1; \
+	done
