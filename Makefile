@@ -8,9 +8,10 @@ SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 GRADE ?=
 GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade_$(GRADE).tcl)
+HOLD_INPUT := $(if $(GRADE),eco_spares,detail_route)
 FINAL_INPUT := $(if $(GRADE),eco_hold_final,eco_setup)
 FLOW_ENV = FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_FINAL_INPUT=$(FINAL_INPUT)$(if $(GRADE), \
-	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS))
+	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_SPARES_INPUT=detail_route FLOW_HOLD_INPUT=$(HOLD_INPUT))
 
 include tools/tools.mk
 
@@ -62,7 +63,10 @@ $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
 $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
-$(eval $(call layout,eco_hold,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/route.tcl))
+# A grade places release 1.1's spare clusters on its routed design ahead of the ECO stages.
+$(eval $(call layout,eco_spares,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/floorplan.tcl \
+	$(S)/route.tcl $(S)/eco.tcl))
+$(eval $(call layout,eco_hold,$(BUILD)/$(HOLD_INPUT).odb,flow/eco_common.tcl $(S)/route.tcl))
 $(eval $(call layout,eco_setup,$(BUILD)/eco_hold.odb,flow/eco_common.tcl $(S)/route.tcl))
 # A grade repairs hold at FF once more after the setup ECO, and its final stage starts there.
 $(eval $(call layout,eco_hold_final,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))

@@ -86,8 +86,12 @@ scan-shift-sim: $(SCAN_DEF)
 # a changed copy of the RTL (release 1.1) stands in for rtl/ where RESET_RTL names it
 RESET_RTL ?=
 
+# the core clock period of the simulation (release 1.2's unless a grade names its own)
+RESET_PERIOD_NS ?= 0.666
+
 reset-sim:
 	python3 scripts/reset_sim.py --out $(CHECKS)/reset $(if $(RESET_RTL),--rtl $(RESET_RTL)) \
+	  --define CORE_PERIOD_NS=$(RESET_PERIOD_NS) \
 	  --simulate "four_state=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1)" \
 	  --simulate "random_start_1=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1,prach)" \
 	  --simulate "random_start_2=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,2,prach)" \

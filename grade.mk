@@ -23,3 +23,22 @@ grade-constraints-check:
 	  python3 scripts/grade_constraints.py 625 constraints/$$mode.sdc constraints/$${mode}_1g6.sdc --check \
 	    || exit 1; \
 	done
+
+# the top-level testbench, the four-state reset simulation and the control unit testbench with
+# the core clock at 625 ps
+.PHONY: grade-bench grade-reset-sim grade-unit-control grade-unit-timing
+
+grade-bench:
+	PERIOD_NS=0.625 scripts/run_bench.sh
+
+grade-reset-sim:
+	$(MAKE) reset-sim CHECKS=build/checks-1g6 RESET_PERIOD_NS=0.625
+
+grade-unit-control:
+	CORE_PERIOD_PS=625 BUILD_DIR=build/unit-1g6/control tests/unit/run_control.sh
+
+# the synthesized netlist by unit: endpoints within 80 ps at SS, ideal clocks and no wires
+grade-unit-timing: grade-synth
+	NETLIST=$(GRADE_BUILD)/synth.v SDC=constraints/func_1g6.sdc SLACK_MAX=80 \
+	  OUT=$(GRADE_BUILD)/unit_timing.txt scripts/layout_check.sh $(GRADE_BUILD)/unit_timing.log \
+	  $(check_layout) scripts/unit_timing.tcl

@@ -8,7 +8,7 @@ source flow/load.tcl
 source flow/settings/route.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
-load_stage detail_route FF
+load_stage [expr {[info exists ::env(FLOW_HOLD_INPUT)] ? $::env(FLOW_HOLD_INPUT) : "detail_route"}] FF
 eco_layers
 read_extracted eco_hold_routed
 report_stage eco_hold_routed

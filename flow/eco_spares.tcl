@@ -5,7 +5,8 @@ source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
-load_stage eco_logic SS
+# release 1.1 placed them after its logic change; a grade places them on its routed design
+load_stage [expr {[info exists ::env(FLOW_SPARES_INPUT)] ? $::env(FLOW_SPARES_INPUT) : "eco_logic"}] SS
 eco_layers
 set start_time [clock milliseconds]
 

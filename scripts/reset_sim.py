@@ -20,6 +20,8 @@ def main(results):
     parser.add_argument("--rtl", help="folder that stands in for rtl/ (a changed copy)")
     parser.add_argument("--testbench", default="tests/reset_tb.sv")
     parser.add_argument("--models", default="rtl/models")
+    parser.add_argument("--define", action="append", default=[],
+                        help="NAME=VALUE for the testbench, such as CORE_PERIOD_NS=0.625")
     arguments = parser.parse_args()
 
     with open(arguments.design) as design:
@@ -36,7 +38,8 @@ def main(results):
              if "_SEQ_" in path]
     macros = sorted(glob.glob(os.path.join(arguments.models, "*.sv")))
     with open(os.path.join(arguments.out, "files.f"), "w") as files:
-        files.write("\n".join(sources + macros + cells + [arguments.testbench]) + "\n")
+        defines = [f"+define+{define}" for define in arguments.define]
+        files.write("\n".join(defines + sources + macros + cells + [arguments.testbench]) + "\n")
 
     for run in arguments.simulate:
         name, _, command = run.partition("=")

@@ -5,7 +5,8 @@
 #   scripts/run_bench.sh detection  the runs whose plusargs contain "test=detection"
 #
 # The bench runs from the project root, and +period_ns gives the core clock period, as in
-# sign-off. CELLS may name behavioural models of kit cells (the clock gate); by default
+# sign-off (PERIOD_NS: release 1.2's by default, 0.625 for the 1.6 GHz grade). CELLS may name
+# behavioural models of kit cells (the clock gate); by default
 # the clock gate model is tests/models/ICGx2_ASAP7_75t_L.sv. BENCH_FLAGS adds Verilator options for quicker local builds
 # (for example "-CFLAGS -O1 --output-split 5000"); sign-off builds with --binary --timing only.
 set -eu
@@ -15,7 +16,7 @@ cd "$root"
 build=build/tb
 mkdir -p "$build"
 
-period_ns=0.666667
+period_ns=${PERIOD_NS:-0.666667}
 threads=${THREADS:-2}
 flags=${BENCH_FLAGS:-}
 cells=${CELLS:-tests/models/ICGx2_ASAP7_75t_L.sv}

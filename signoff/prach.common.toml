@@ -1,4 +1,4 @@
-# Sign-off settings that releases 1.0 and 1.1 share: macros, modes, scan and crossings
+# Sign-off settings that every release and grade shares: macros, scan and crossings
 
 # macros: kit views, own behavioural models
 [[macro]]
@@ -24,15 +24,6 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # scan is added by the layout flow
 [[inserted]]

@@ -13,6 +13,15 @@ synth = "build/flow/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # the committed frozen table is the one that the change's layout gives
 [[rebuilt]]
 committed = "signoff/prach_metal.frozen.toml"

@@ -1,4 +1,7 @@
 // Four-state reset test: no control output of prach is unknown once the resets have been held
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 0.666
+`endif
 module reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -45,7 +48,7 @@ module reset_tb;
   );
 
   // clocks, started apart since they are asynchronous
-  always #0.333 core_clk = ~core_clk;
+  always #(`CORE_PERIOD_NS / 2) core_clk = ~core_clk;
   initial begin
     #1.7;
     forever #2.5 reg_clk = ~reg_clk;

@@ -1,5 +1,8 @@
 // unit testbench for the control units: register path, sequencer, buffer reader and detector
 `timescale 1ps/1ps
+`ifndef CORE_PERIOD_PS
+`define CORE_PERIOD_PS 666
+`endif
 module control_tb;
 
   import prach_pkg::*;
@@ -19,7 +22,10 @@ module control_tb;
   logic core_clock = 1'b0;
   logic reg_clock = 1'b0;
 
-  always #333 core_clock = ~core_clock;
+  initial forever begin
+    #(`CORE_PERIOD_PS / 2) core_clock = 1'b1;
+    #(`CORE_PERIOD_PS - `CORE_PERIOD_PS / 2) core_clock = 1'b0;
+  end
   always #2503 reg_clock = ~reg_clock;
 
   // ---------------------------------------------------------------------------------------------

@@ -6,9 +6,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/control/unit}
 threads=${THREADS:-3}
+period_ps=${CORE_PERIOD_PS:-666}
 mkdir -p "$build"
 
 verilator --binary --timing --timescale 1ps/1ps -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  -DCORE_PERIOD_PS="$period_ps" \
   --top-module control_tb --Mdir "$build" -o control_tb \
   "$rtl/prach_pkg.sv" \
   "$rtl/clock_gate.sv" \

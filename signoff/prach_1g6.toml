@@ -1,0 +1,29 @@
+# Sign-off configuration of the 1.6 GHz grade: the tree's RTL with the core clock at 625 ps
+include = ["signoff/prach_1g6.limits.toml", "signoff/power_sources.toml", "signoff/prach.common.toml"]
+design = "design_1g6.json"
+patience = 3
+
+# the layout folder; a copy of a run can be judged with -D layout=FOLDER
+[vars]
+layout = "build/1g6"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1g6.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1g6.sdc"]
+
+# The grade is a fresh layout that must drop into release 1.2's place, so its pins, their order,
+# the outline and the ports are held to release 1.2's final layout.
+[frozen]
+start = "build/metal/final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "the grade replaces release 1.2 in the same place of the chip, with the same LEF"
