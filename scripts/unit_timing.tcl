@@ -56,7 +56,7 @@ set out [open $::env(OUT) w]
 set total [llength [get_cells *]]
 puts $out "netlist $::env(NETLIST), constraints $::env(SDC), SS, ideal clocks, no wires"
 puts $out "cells $total, endpoints below [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}] ps: [llength $ends]"
-puts $out [format "%-28s %9s %10s %12s %10s" unit failing worst_ps path_cells of_them_SL]
+puts $out [format "%-28s %9s %10s %12s %10s" unit endpoints worst_ps path_cells of_them_SL]
 foreach unit [lsort [dict keys $failing]] {
   set n [dict size [dict get $cells $unit]]
   set s [expr {[dict exists $slvt $unit] ? [dict get $slvt $unit] : 0}]
