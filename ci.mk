@@ -47,3 +47,4 @@ signoff:
 # the chip's bump points on the M9 straps, for the drop analysis
 power-sources: $(REL10)/release.sha256 scripts/power_sources.py
 	python3 scripts/power_sources.py $(REL10)/final.def signoff/power_sources.toml
+	python3 scripts/power_sources.py --shifted $(REL10)/final.def signoff/power_sources_shifted.toml

@@ -1,11 +1,14 @@
 # Sign-off configuration of the 1.6 GHz grade: the tree's RTL with the core clock at 625 ps
-include = ["signoff/prach_1g6.limits.toml", "signoff/power_sources.toml", "signoff/prach.common.toml"]
+# The drop is judged with the chip's bump array as stated, and with -D bumps=_shifted with the
+# array shifted by half a pitch, the other alignment that the integration notes allow.
+include = ["signoff/prach_1g6.limits.toml", "signoff/power_sources$bumps.toml", "signoff/prach.common.toml"]
 design = "design_1g6.json"
 patience = 3
 
 # the layout folder; a copy of a run can be judged with -D layout=FOLDER
 [vars]
 layout = "build/1g6"
+bumps = ""
 
 [files]
 synth = "$layout/synth.v"
