@@ -7,11 +7,14 @@ BUILD ?= build/flow
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 GRADE ?=
+# a grade takes its pins from this release layout
+PINS_FROM ?=
 GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade_$(GRADE).tcl)
 HOLD_INPUT := $(if $(GRADE),eco_spares,detail_route)
 FINAL_INPUT := $(if $(GRADE),eco_hold_final,eco_setup)
 FLOW_ENV = FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_FINAL_INPUT=$(FINAL_INPUT)$(if $(GRADE), \
-	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_SPARES_INPUT=detail_route FLOW_HOLD_INPUT=$(HOLD_INPUT))
+	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_SPARES_INPUT=detail_route FLOW_HOLD_INPUT=$(HOLD_INPUT))$(if \
+	$(PINS_FROM), FLOW_PINS_FROM=$(PINS_FROM))
 
 include tools/tools.mk
 
@@ -54,10 +57,11 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 endef
 
 S := flow/settings
-$(eval $(call layout,floorplan,$(BUILD)/synth.v,flow/pins.tcl $(S)/floorplan.tcl))
+$(eval $(call layout,floorplan,$(BUILD)/synth.v,flow/pins.tcl $(S)/floorplan.tcl $(PINS_FROM)))
 $(eval $(call layout,grid,$(BUILD)/floorplan.odb,$(S)/floorplan.tcl $(S)/grid.tcl))
 $(eval $(call layout,scan_insert,$(BUILD)/grid.odb))
-$(eval $(call layout,global_place,$(BUILD)/scan_insert.odb,flow/pins.tcl $(S)/floorplan.tcl $(S)/place.tcl))
+$(eval $(call layout,global_place,$(BUILD)/scan_insert.odb,flow/pins.tcl $(S)/floorplan.tcl $(S)/place.tcl \
+	$(PINS_FROM)))
 $(eval $(call layout,scan_stitch,$(BUILD)/global_place.odb,$(S)/place.tcl))
 $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))

@@ -100,7 +100,15 @@ reset-sim:
 # flat port timing at each corner from the views' own constraints, then the views against it
 port_timing = CHECK_CORNER=$(1) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(2) PORT_REPORT=$(3) \
 	scripts/layout_check.sh $(basename $(3)).log $(check_layout) scripts/port_timing.tcl
-check_views = python3 scripts/check_views.py --views $(VIEWS) --def $(ROUTED_DEF) --netlist $(FINAL_NETLIST)
+# A grade names its constraints (FLOW_SDC_FUNC, FLOW_SDC_SHIFT), which the layout checks read
+# too, and the release whose LEF its own must equal (REFERENCE_LEF).
+ifdef FLOW_SDC_FUNC
+export FLOW_SDC_FUNC FLOW_SDC_SHIFT
+endif
+REFERENCE_LEF ?=
+check_views = python3 scripts/check_views.py --views $(VIEWS) --def $(ROUTED_DEF) --netlist $(FINAL_NETLIST) \
+	--sdc-func $(or $(FLOW_SDC_FUNC),constraints/func.sdc) --sdc-shift $(or $(FLOW_SDC_SHIFT),constraints/shift.sdc)$(if \
+	$(REFERENCE_LEF), --reference-lef $(REFERENCE_LEF))
 
 check-views: $(VIEWS)/prach.lef $(ROUTED_DEF) $(FINAL_SPEF)
 	for corner in $(VIEW_CORNERS); do \

@@ -2,15 +2,21 @@
 # its own folder. The Makefile includes this file.
 
 GRADE_BUILD := build/1g6
+# The pins are release 1.0's, which releases 1.1 and 1.2 keep (their frozen pins), so the grade's
+# chain needs only release 1.0's layout.
+GRADE_PINS := $(REL10)/final.def
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE=1g6 SDC_FUNC=constraints/func_1g6.sdc \
-	SDC_SHIFT=constraints/shift_1g6.sdc
+	SDC_SHIFT=constraints/shift_1g6.sdc PINS_FROM=$(GRADE_PINS)
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-finish grade-constraints \
 	grade-constraints-check
 
 # any flow target in the grade's folder: make grade-synth, grade-place, ...
-grade-synth grade-place grade-cts grade-route grade-finish: grade-%:
-	$(GRADE_MAKE) $*
+grade-synth:
+	$(GRADE_MAKE) synth
+
+grade-place grade-cts grade-route grade-finish: grade-%: $(REL10)/release.sha256
+	$(GRADE_MAKE) -o $(REL10)/release.sha256 -o $(GRADE_PINS) $*
 
 # The grade's constraints are release 1.2's with every figure of the core period at 625 ps.
 grade-constraints:

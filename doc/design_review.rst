@@ -381,3 +381,157 @@ the change itself.
      - Own scan shift simulation (run M6, 18 of 18 items, chain 6 of 990 flops); integration
        notes, Release 1.2
      - closed
+
+Speed grade review
+------------------
+
+The section "Speed grade 1.6 GHz" of the architecture plan was read against the requirements and
+release 1.2's figures (run S7 and the bump probe) before the grade's plan was written. These are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - Run S7's worst path, ``rpt_tready`` to the report head registers, has +29.7 ps at 667 ps and
+       about -12 ps at 625 ps. Moving the data select after the registers only puts the mux on the
+       240 ps output budget.
+     - high
+     - Outputs stay registered, and the ready's tree is shortened by copies of the head's valid bit,
+       each making the load enable of eight bits.
+     - Report setup at SS in the grade's placed and signed-off timing
+     - open
+   * - SG-2
+     - The excision loop goes from +33.2 ps to about -8.5 ps at SS, and is mostly LVT in S7. Its FF
+       hold is only +13.3 ps, which faster cells shorten.
+     - high
+     - SLVT and sizing on the loop first, each judged at FF hold; shorter logic only if needed.
+     - ``excision_loop`` at SS and FF; the own loop report
+     - open
+   * - SG-3
+     - SLVT swaps shorten hold paths while the worst FF hold is +9.5 ps and the hold buffers
+       (about 8,500) already exceed the plan's 8,000.
+     - medium
+     - Hold buffers counted by cause after every routed run, cut where the cause allows, the rest
+       stated with its causes.
+     - Hold at FF in both modes; hold buffers by cause in the run records
+     - open
+   * - SG-4
+     - The multipliers are over a quarter of the cells, so SLVT on them by slack alone could pass
+       32%, and a missing stage would be found only after placement.
+     - medium
+     - The synthesized netlist is timed at 625 ps first, by unit, before layout.
+     - Run G1; SLVT share at every placement
+     - open
+   * - SG-5
+     - A grid change on M9 would alter the LEF's power pins and break the drop-in claim.
+     - medium
+     - The drop is computed on the grade's own workload, and any grid change stays below M8.
+     - Sign-off ``ir``; the views check against release 1.2's LEF
+     - open
+   * - SG-6
+     - With the bump array shifted by half a pitch, release 1.2 drops 2.92% on VDD at a clock
+       buffer in front of lane 1's 32x46 delay line, which scales to about 3.1% at 1.6 GHz.
+     - high
+     - The drop is judged at both alignments, and the grid is strengthened below M8 where needed.
+     - Sign-off ``power`` and ``ir`` with both bump files
+     - open
+   * - SG-7
+     - Release 1.2's flow repairs hold before setup, and nothing after, so the setup repair's swaps
+       can break the +9.5 ps worst hold.
+     - high
+     - A final hold pass after the setup repair, with the hold buffers counted on the final mix.
+     - Hold at FF in both modes on the grade's routed design
+     - open
+   * - SG-8
+     - The die area is the only locked bar of the outline, so pins and M7 bands could move with the
+       grade's own congestion and change the LEF.
+     - medium
+     - Outline, pins and M7 bands stay release 1.2's, held by the sign-off's ``frozen`` check
+       against release 1.2's layout and by the views check of the LEF.
+     - ``frozen`` (outline, pins, pin order, ports); own views check
+     - open
+
+Grade plan review
+-----------------
+
+The grade's plan (the constraints, the first timing, the RTL changes for timing, Vt and hold,
+floorplan, grid and spares, and the flow as written at that point) was read by someone who had
+no part in the grade, before its first layout run. The reading recomputed the budgets and limits
+and hunted for failures at limits and mode changes. It ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - GR-1
+     - The flow placed the pins by the grade's own netlist and placement, so ``frozen`` pins and
+       pin order would fail and the LEF would differ from release 1.2's. The views check compared
+       the LEF only with the grade's own DEF.
+     - high
+     - Every signal pin is placed from release 1.0's final layout (kept by releases 1.1 and 1.2),
+       and the views check compares size, pins and M7 to M9 metal with release 1.2's LEF.
+     - ``frozen`` in the grade's sign-off; own views check with the reference LEF
+     - open
+   * - GR-2
+     - The final hold pass at FF alone sees no setup at SS, so it can put a buffer on the excision
+       loop's threshold pins or on ``rpt_tready`` and break setup that nothing repairs afterwards
+       (the mechanism of run S4).
+     - high
+     - The final hold pass loads SS and FF, so the repair refuses moves that break SS setup, and
+       the final stage reports every group at SS and FF.
+     - Setup at SS on the final hold stage; ``excision_loop`` at SS and FF; sign-off ``slack``
+     - open
+   * - GR-3
+     - Nothing in the grade's configuration judged the shifted bump array, and the probe of
+       release 1.2 stayed under the build folder.
+     - high
+     - A committed source file for the shifted array (``scripts/power_sources.py --shifted``), and
+       the grade's configuration takes either with ``-D bumps=_shifted``.
+     - Sign-off ``power`` and ``ir`` on the grade with both files, recorded
+     - open
+   * - GR-4
+     - The own layout checks read release 1.2's constraints, so the loop report would show the
+       grade 41.7 ps better than it is, and the views check would fail its SDC views. The frozen
+       start is built by no grade target.
+     - medium
+     - The grade's checks export its constraints, pass them to the views check, and the grade's
+       sign-off target builds release 1.2 first.
+     - The grade's own checks and their self-tests
+     - open
+   * - GR-5
+     - After the report stage's change, the first timing still put lane 0 at +24.6 ps with ideal
+       clocks, about 20 ps short of what layout takes, from one IFFT register driving over a
+       hundred loads.
+     - medium
+     - The half and rotation selects of each IFFT stage are kept in one register copy for every
+       eight bits of each use, before layout.
+     - Run G1 (second timing); lane setup at SS after placement and routing
+     - open
+   * - GR-6
+     - The setup ECO's margin of 28 ps was set to land release 1.2 near +30 ps, and at 625 ps it
+       swaps many more cells to SLVT and shortens more hold paths.
+     - low
+     - The grade's setup ECO margin is 12 ps.
+     - SLVT share and hold at each routed run
+     - open
+   * - GR-7
+     - The plan gave 355 ps inside the ingest budget, leaving out the 20 ps of setup uncertainty
+       that it counted on the report side.
+     - low
+     - Corrected to 335 ps.
+     - Sign-off port budgets
+     - closed

@@ -38,8 +38,8 @@ nothing else:
 
 Port budgets stay in absolute time (270 ps on the ingest side, 365 ps on the report side, 2.0 ns on
 the register port), since the neighbour's clock-to-output and the wire across the die do not shrink
-with our period. That leaves 355 ps inside on the ingest side and 240 ps on each side of the report
-stage. ``reg_clk`` (5 ns), the 100 MHz shift clocks, the 20/8 ps uncertainty, the 5% OCV and the
+with our period. With the 20 ps of setup uncertainty, that leaves 335 ps inside on the ingest side and 240 ps on
+each side of the report stage. ``reg_clk`` (5 ns), the 100 MHz shift clocks, the 20/8 ps uncertainty, the 5% OCV and the
 10% SRAM derate are unchanged. The crossing bound follows the core period because the handshake
 samples the captured fields one core cycle after the synchronized level at the earliest.
 
@@ -52,47 +52,38 @@ grade's LEF size and pins with release 1.2's.
 First timing
 ------------
 
-The synthesized netlist at 625 ps, timed at SS with ideal clocks and no wires
-(``scripts/unit_timing.tcl``, run G1), has 65 failing endpoints, all in the report stage, at
--21.9 ps. The endpoints within 80 ps, against release 1.2's netlist timed the same way at 667 ps:
+The synthesized netlist at 625 ps, timed at SS with ideal clocks and no wires by unit
+(``scripts/unit_timing.tcl``, run G1), failed only at the report stage (65 endpoints from
+``rpt_tready``, -21.9 ps). Release 1.2's netlist timed the same way lost 43 ps on its excision
+loop in layout, so a path without a tree that the layout's repair rebuilds needs about 42 ps in
+this view. After the report stage's change, lane 0 was at +24.6 ps from the IFFT stages' rotation
+select, and then lane 1 at -40.5 ps from their half select, each one register with over a hundred
+loads. After both IFFT changes every unit is within a few ps of 42 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Grade, endpoints under 80 ps
-     - Worst (ps)
-     - Release 1.2, endpoints under 80 ps
+     - Endpoints under 80 ps
      - Worst (ps)
    * - Lane 0
-     - 114
-     - +44.8
-     - 35
-     - +58.8
+     - 55
+     - +38.3
    * - Lane 1
-     - 182
-     - +20.1
-     - 31
-     - +54.2
+     - 48
+     - +56.2
    * - Combiner
-     - 14
-     - +47.0
-     - 2
-     - +66.9
-   * - Report stage
-     - 67
-     - -21.9
-     - 64
-     - +11.7
+     - 21
+     - +37.3
+   * - Detector
+     - 12
+     - +75.8
    * - Excision
-     - 31
-     - +52.2
-     - 6
-     - +76.3
+     - 29
+     - +56.9
 
-Release 1.2 lost about 40 ps from this view to the routed design. The lanes' worst paths are the
-IFFT's stage adders after the twiddle rotation (stage 4 of lane 1 at +20.1 ps), with the multipliers
-behind them.
+Synthesis moves up to 20 ps between runs of small RTL changes in this view, so it ranks the units
+and finds high-fanout starts, and placement judges the rest.
 
 RTL changes for timing
 ----------------------
@@ -118,10 +109,12 @@ Excision loop (SG-2)
   loop report. Only a sub-path that still misses is restructured.
 
 Lanes and multipliers (SG-4)
-  No lane path fails in the first timing, and the worst is +20.1 ps with ideal clocks. The lanes
-  are judged at the first placement. A multiplier or IFFT stage whose paths stay short after SLVT
-  within its unit's share gets a pipeline stage in the RTL before the next layout run, with its
-  latency taken from the lane's own schedule (the 1% throughput margin).
+  The half and rotation selects of each IFFT stage are kept in one register copy for every
+  eight bits of each use (about 220 registers), since each single register drove over a hundred
+  loads. The multipliers do not appear among the near-critical paths of the first timing. A
+  multiplier or IFFT stage that still misses at placement after SLVT within its unit's share gets
+  a pipeline stage in the RTL, with its latency taken from the lane's own schedule (the 1%
+  throughput margin).
 
 SRAM paths
   Their figures rest on typical-only views with a 10% derate and are estimates. A register goes

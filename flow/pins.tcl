@@ -2,6 +2,44 @@
 # Regions are in um on the die; the core outline sets them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# A speed grade takes every signal pin from the released layout (FLOW_PINS_FROM), so that its LEF
+# is the release's.
+proc place_pins_from {def_file} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set placed 0
+  foreach entry [regexp -all -inline {\n\s*- \S+ \+ NET [^;]*;} $pins] {
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*USE POWER*" $entry]
+        || [string match "*USE GROUND*" $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+      error "pin $name of $def_file has no single placed shape"
+    }
+    set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]]
+    set size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    incr placed
+  }
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    error "$def_file gives $placed signal pins for $ports ports"
+  }
+  puts "pins: $placed placed from $def_file"
+}
+
+if {[info exists ::env(FLOW_PINS_FROM)]} {
+  place_pins_from $::env(FLOW_PINS_FROM)
+  return
+}
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]

@@ -21,22 +21,41 @@ module sdf_stage #(
   localparam int BIT = $clog2(DELAY);
 
   // block phase of the input, decoded a cycle ahead
-  logic [7:0] next_position;
-  logic       second_half;
-  logic       rotate;
+  // The half and rotation selects are kept in one register copy for every eight bits of each of
+  // their uses, because a single register drove over a hundred loads at 625 ps (run G1).
+  localparam int GROUPS = (OUT_WIDTH + 7) / 8;
+  logic [7:0]        next_position;
+  logic [GROUPS-1:0] second_half_out_re;
+  logic [GROUPS-1:0] second_half_out_im;
+  logic [GROUPS-1:0] second_half_back_re;
+  logic [GROUPS-1:0] second_half_back_im;
 
   assign next_position = position + 8'd1;
 
   always_ff @(posedge clock) begin
-    second_half <= next_position[BIT];
+    second_half_out_re <= {GROUPS{next_position[BIT]}};
+    second_half_out_im <= {GROUPS{next_position[BIT]}};
+    second_half_back_re <= {GROUPS{next_position[BIT]}};
+    second_half_back_im <= {GROUPS{next_position[BIT]}};
   end
+
+  logic [GROUPS-1:0] rotate_operand_re;
+  logic [GROUPS-1:0] rotate_operand_im;
+  logic [GROUPS-1:0] rotate_sum;
+  logic [GROUPS-1:0] rotate_difference;
 
   if (ROTATE) begin : g_rotate
     always_ff @(posedge clock) begin
-      rotate <= next_position[BIT+1] & next_position[BIT];
+      rotate_operand_re <= {GROUPS{next_position[BIT+1] & next_position[BIT]}};
+      rotate_operand_im <= {GROUPS{next_position[BIT+1] & next_position[BIT]}};
+      rotate_sum <= {GROUPS{next_position[BIT+1] & next_position[BIT]}};
+      rotate_difference <= {GROUPS{next_position[BIT+1] & next_position[BIT]}};
     end
   end else begin : g_plain
-    assign rotate = 1'b0;
+    assign rotate_operand_re = '0;
+    assign rotate_operand_im = '0;
+    assign rotate_sum = '0;
+    assign rotate_difference = '0;
   end
 
   // butterfly; j*(a + jb) = -b + ja
@@ -51,18 +70,36 @@ module sdf_stage #(
   logic signed [OUT_WIDTH-1:0] back_re;
   logic signed [OUT_WIDTH-1:0] back_im;
 
-  assign operand_re = rotate ? OUT_WIDTH'(in_im) : OUT_WIDTH'(in_re);
-  assign operand_im = rotate ? OUT_WIDTH'(in_re) : OUT_WIDTH'(in_im);
-  assign sum_re = rotate ? line_re - operand_re : line_re + operand_re;
-  assign sum_im = line_im + operand_im;
-  assign difference_re = rotate ? line_re + operand_re : line_re - operand_re;
-  assign difference_im = line_im - operand_im;
-  assign back_re = second_half ? difference_re : OUT_WIDTH'(in_re);
-  assign back_im = second_half ? difference_im : OUT_WIDTH'(in_im);
+  logic signed [OUT_WIDTH-1:0] wide_re;
+  logic signed [OUT_WIDTH-1:0] wide_im;
+  logic        [OUT_WIDTH-1:0] sum_invert;
+  logic        [OUT_WIDTH-1:0] difference_invert;
+  logic                        difference_carry;
 
-  always_ff @(posedge clock) begin
-    out_re <= second_half ? sum_re : line_re;
-    out_im <= second_half ? sum_im : line_im;
+  assign wide_re = OUT_WIDTH'(in_re);
+  assign wide_im = OUT_WIDTH'(in_im);
+  assign difference_carry = ~rotate_difference[0];
+
+  for (genvar i = 0; i < OUT_WIDTH; i++) begin : g_select
+    assign operand_re[i] = rotate_operand_re[i / 8] ? wide_im[i] : wide_re[i];
+    assign operand_im[i] = rotate_operand_im[i / 8] ? wide_re[i] : wide_im[i];
+    assign sum_invert[i] = rotate_sum[i / 8];
+    assign difference_invert[i] = ~rotate_difference[i / 8];
+  end
+
+  // a - b is a + ~b + 1, so each rotation copy inverts its group and the lowest adds the one
+  assign sum_re = line_re + (operand_re ^ sum_invert) + OUT_WIDTH'(rotate_sum[0]);
+  assign sum_im = line_im + operand_im;
+  assign difference_re = line_re + (operand_re ^ difference_invert) + OUT_WIDTH'(difference_carry);
+  assign difference_im = line_im - operand_im;
+  for (genvar i = 0; i < OUT_WIDTH; i++) begin : g_half
+    assign back_re[i] = second_half_back_re[i / 8] ? difference_re[i] : wide_re[i];
+    assign back_im[i] = second_half_back_im[i / 8] ? difference_im[i] : wide_im[i];
+
+    always_ff @(posedge clock) begin
+      out_re[i] <= second_half_out_re[i / 8] ? sum_re[i] : line_re[i];
+      out_im[i] <= second_half_out_im[i / 8] ? sum_im[i] : line_im[i];
+    end
   end
 
   // delay line: DELAY cycles from back_* to line_*

@@ -21,9 +21,10 @@ Before the change, the only failing endpoints were the report stage's 65 head re
    u_detector.u_output                 67      -21.9          138         67
    u_excision                          31       52.2           91         58
 
-Release 1.2's netlist at 667 ps had the same report path at +11.7 ps and closed at +29.7 ps after
-layout (run S7), about 40 ps less than this view for the report path and 43 ps less for the
-excision loop. The rest of the netlist therefore needs about 42 ps in this view to close.
+Release 1.2's netlist timed the same way at 667 ps had its excision loop at +76.3 ps, which ended
+at +33.2 ps after layout (run S7), 43 ps less. Its report path went the other way (+11.7 ps here,
++29.7 ps signed off), because the layout's repair rebuilt the ready's tree. A path without such a
+tree therefore needs about 42 ps in this view to close.
 
 The report stage's load enable (``~head_valid | rpt_tready``) fed a buffer tree of 65 register
 enables. The head's valid bit is now kept in nine register copies, each of which makes the load
@@ -40,19 +41,41 @@ tree. After the change (commit of this record):
    u_excision                          27       61.7           89         55
 
 The report stage has left the list (every report endpoint above +80 ps), and synthesis's own
-estimate with fan-out wires went from -182.7 to -110.2 ps. Synthesis puts 9,083 of 79,382 cells
+estimate with fan-out wires went from -182.7 to -110.2 ps. Lane 0 was now the worst at +24.6 ps.
+Its paths start at the IFFT stage's rotation select, one register that drives an INVx1 with 21
+loads and a BUFx4 with 34 (synthesis estimate -110.2 ps). The half select of each stage has the
+same shape, about 124 mux selects, and took over as the worst start (lane 1's stage 2 at -40.5 ps
+here) once the rotation select was copied. Both selects are now kept in one register copy for
+every eight bits of each use (``rtl/sdf_stage.sv``), which adds about 220 registers:
+
+.. code-block:: text
+
+   cells 82335, endpoints below 80 ps: 165
+   unit                         endpoints   worst_ps   path_cells of_them_SL
+   g_lane[0]                           55       38.3          353        175
+   g_lane[1]                           48       56.2          385        211
+   u_combiner                          21       37.3          162         64
+   u_detector                          12       75.8           43         13
+   u_excision                          29       56.9          112         75
+
+Every unit is now within a few ps of the 42 ps that layout takes, and the worst starts are control
+registers (``u_sequencer.fill_half`` into the combiner's counters), whose trees the layout's repair
+builds. Synthesis moves up to 20 ps between runs of small RTL changes in this view, so these
+figures only rank the units. Synthesis puts 9,083 of 79,382 cells
 (11.4%) on SLVT, against 6,838 of 78,670 (8.7%) for release 1.2.
 
 SLVT budget by unit
 -------------------
 
-The near-critical cells that are still LVT are about 320 in each lane, 11 in the combiner and 34
-in the excision loop, so even all of them on SLVT would add about 0.9 points to 11.4%. The cap
+Before the IFFT change, the near-critical cells that were still LVT were about 320 in each lane, 11
+in the combiner and 34 in the excision loop, so even all of them on SLVT would add about 0.9
+points to 11.4%. The cap
 (32%, about 25,000 cells) leaves room for the layout's repair many times over, so no multiplier
 needs a stage for the cap. The budget for the layout's swaps is set at 16% overall, with the
 lanes' multipliers and IFFT stages judged at placement against it.
 
-The locked testbench passes on the changed RTL at 625 ps (``make grade-bench``, all eleven runs),
+The locked testbench passes on the changed RTL (both changes) at 625 ps (``make grade-bench``, all
+eleven runs),
 as do the four-state reset simulation (``make grade-reset-sim``, 3,250 core cycles checked) and the
 control unit testbench at 625 ps (``make grade-unit-control``). Coverage and mutants were not run
 here.

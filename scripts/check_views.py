@@ -618,6 +618,34 @@ def check_text_views(results, views, macro, corners, netlist, sdc_func, sdc_shif
                   ", ".join(f"{corner} {count}" for corner, count in nets.items()))
 
 
+def check_reference(results, lef_path, reference_path, macro):
+    """The LEF against another release's LEF: size, every pin shape, and the M7 and M9 metal."""
+    ours = support.read_lef([lef_path]).masters[macro]
+    library = support.read_lef([reference_path])
+    if macro not in library.masters:
+        raise support.ReadError(f"{reference_path} has no macro {macro}")
+    theirs = library.masters[macro]
+    results.judge((ours.width, ours.height) == (theirs.width, theirs.height), "LEF size against the reference",
+                  f"{ours.width:.3f} x {ours.height:.3f} um, reference {theirs.width:.3f} x {theirs.height:.3f} um")
+
+    def shapes(master):
+        return {name: sorted((layer, tuple(nanometres(value) for value in box)) for layer, box in pin_shapes)
+                for name, pin_shapes in master.pin_shapes.items()}
+
+    mine, reference = shapes(ours), shapes(theirs)
+    missing = sorted(set(reference) - set(mine))
+    extra = sorted(set(mine) - set(reference))
+    moved = sorted(name for name in set(mine) & set(reference) if mine[name] != reference[name])
+    results.judge(not (missing or extra or moved), "LEF pins against the reference",
+                  f"{len(mine)} pins, reference {len(reference)}; missing {missing[:6]}, extra {extra[:6]}, "
+                  f"other shapes {moved[:6]}")
+    for layer in ("M7", "M8", "M9"):
+        own = sorted(lef_obstructions(lef_path, macro).get(layer, []))
+        given = sorted(lef_obstructions(reference_path, macro).get(layer, []))
+        results.judge(own == given, f"LEF {layer} obstructions against the reference",
+                      f"{len(own)} shapes, reference {len(given)}")
+
+
 def main(results):
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -632,6 +660,8 @@ def main(results):
     parser.add_argument("--settings", default="flow/settings")
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--table", help="file for every compared arc")
+    parser.add_argument("--reference-lef", help="another release's LEF that this one must equal in size, "
+                        "pins and M7 to M9 metal")
     arguments = parser.parse_args()
 
     settings = support.read_settings(["platform", "tech_lef", "cell_lefs", "macro_masters", "design"],
@@ -647,6 +677,9 @@ def main(results):
     pins = def_pins(arguments.layout)
     master, size, lef_pins = check_lef(results, lef_path, macro, design, pins)
     check_bands(results, lef_path, macro, design, size)
+    if arguments.reference_lef:
+        results.note("reference", arguments.reference_lef)
+        check_reference(results, lef_path, arguments.reference_lef, macro)
     check_gds(results, gds_path, settings, macro, size, lef_pins)
     check_text_views(results, arguments.views, macro, arguments.corners, arguments.netlist,
                      arguments.sdc_func, arguments.sdc_shift, master)
