@@ -48,3 +48,25 @@ grade-unit-timing: grade-synth
 	NETLIST=$(GRADE_BUILD)/synth.v SDC=constraints/func_1g6.sdc SLACK_MAX=80 \
 	  OUT=$(GRADE_BUILD)/unit_timing.txt scripts/layout_check.sh $(GRADE_BUILD)/unit_timing.log \
 	  $(check_layout) scripts/unit_timing.tcl
+
+# the grade's own checks: its constraints, its spares, its period, and release 1.2's LEF as the
+# reference of its views
+GRADE_CHECK_VARS = BUILD=$(GRADE_BUILD) FLOW_SDC_FUNC=constraints/func_1g6.sdc \
+	FLOW_SDC_SHIFT=constraints/shift_1g6.sdc SIGNOFF_OUT=build/signoff/prach_1g6 CHECKS=build/checks-1g6 \
+	REPORTS=build/reports-1g6 RESET_PERIOD_NS=0.625 UNSCANNED=spare_ UNCLOCKED=spare_ \
+	REFERENCE_LEF=$(METAL)/views/prach.lef
+
+.PHONY: grade-views grade-checks grade-checks-selftest grade-hold-buffers
+
+grade-views: $(REL10)/release.sha256
+	$(GRADE_MAKE) -o $(REL10)/release.sha256 -o $(GRADE_PINS) views
+
+grade-checks:
+	$(MAKE) -k -f checks.mk $(GRADE_CHECK_VARS) checks
+
+grade-checks-selftest:
+	$(MAKE) -f checks.mk $(GRADE_CHECK_VARS) checks-selftest
+
+# hold buffers of the routed grade by cause
+grade-hold-buffers:
+	python3 scripts/hold_buffers.py $(GRADE_BUILD)/final.def --out build/reports-1g6/hold_buffers.txt
