@@ -64,7 +64,7 @@ $(eval $(call layout,global_place,$(BUILD)/scan_insert.odb,flow/pins.tcl $(S)/fl
 	$(PINS_FROM)))
 $(eval $(call layout,scan_stitch,$(BUILD)/global_place.odb,$(S)/place.tcl))
 $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
-$(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl))
+$(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl flow/scan_leaf_order.tcl))
 $(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
 # A grade places release 1.1's spare clusters on its routed design ahead of the ECO stages.

@@ -86,6 +86,10 @@ dict for {leaf iterms} $leaf_of {
 }
 puts "SRAM clock pins hung on the register tree: [dict size $hung], behind $sram_buffers SRAM leaf buffers"
 
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source flow/scan_leaf_order.tcl
+}
+
 # port delays against the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -5,3 +5,9 @@
 # which the flow reads setup worse than the sign-off, and a small guard, since every ps of
 # margin swaps more cells to SLVT and shortens more hold paths.
 set eco_setup_margin 12
+
+# clock tree
+# Scan chains are ordered by clock leaf once the tree stands, so that fewer scan hops need hold
+# buffers for the skew between leaves (run G2: 4,343 of the scan hold buffers sat on hops between
+# leaves, 12 on hops within one).
+set scan_order_by_leaf 1
