@@ -105,6 +105,10 @@ port_timing = CHECK_CORNER=$(1) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CH
 ifdef FLOW_SDC_FUNC
 export FLOW_SDC_FUNC FLOW_SDC_SHIFT
 endif
+# a grade lists its own known misses
+ifdef CHECK_MISSES
+export CHECK_MISSES
+endif
 REFERENCE_LEF ?=
 check_views = python3 scripts/check_views.py --views $(VIEWS) --def $(ROUTED_DEF) --netlist $(FINAL_NETLIST) \
 	--sdc-func $(or $(FLOW_SDC_FUNC),constraints/func.sdc) --sdc-shift $(or $(FLOW_SDC_SHIFT),constraints/shift.sdc)$(if \

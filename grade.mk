@@ -54,7 +54,7 @@ grade-unit-timing: grade-synth
 GRADE_CHECK_VARS = BUILD=$(GRADE_BUILD) FLOW_SDC_FUNC=constraints/func_1g6.sdc \
 	FLOW_SDC_SHIFT=constraints/shift_1g6.sdc SIGNOFF_OUT=build/signoff/prach_1g6 CHECKS=build/checks-1g6 \
 	REPORTS=build/reports-1g6 RESET_PERIOD_NS=0.625 UNSCANNED=spare_ UNCLOCKED=spare_ \
-	REFERENCE_LEF=$(METAL)/views/prach.lef
+	REFERENCE_LEF=$(METAL)/views/prach.lef CHECK_MISSES=tests/misses_1g6
 
 .PHONY: grade-views grade-checks grade-checks-selftest grade-hold-buffers
 
@@ -70,3 +70,16 @@ grade-checks-selftest:
 # hold buffers of the routed grade by cause
 grade-hold-buffers:
 	python3 scripts/hold_buffers.py $(GRADE_BUILD)/final.def --out build/reports-1g6/hold_buffers.txt
+
+# the routed netlist against the tree's RTL, and the layout picture
+.PHONY: grade-equivalence grade-equivalence-selftest grade-picture grade-readme-picture
+
+grade-equivalence grade-equivalence-selftest: grade-%: $(REL10)/release.sha256
+	$(GRADE_MAKE) -o $(REL10)/release.sha256 -o $(GRADE_PINS) EQUIVALENCE=build/equivalence-1g6 $*
+
+grade-picture: $(REL10)/release.sha256
+	$(GRADE_MAKE) -o $(REL10)/release.sha256 -o $(GRADE_PINS) $(GRADE_BUILD)/final.png
+
+# the README's picture of the grade, 800 px wide
+grade-readme-picture: grade-picture
+	convert $(GRADE_BUILD)/final.png -resize 800x -colors 128 PNG8:doc/images/prach_1g6_layout.png

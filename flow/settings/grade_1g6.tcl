@@ -11,3 +11,10 @@ set eco_setup_margin 12
 # buffers for the skew between leaves (run G2: 4,343 of the scan hold buffers sat on hops between
 # leaves, 12 on hops within one).
 set scan_order_by_leaf 1
+
+# power grid
+# With the chip's bump array shifted by half a pitch, the lowest VDD bumps are 37.5 um above
+# the south edge, and lane 1's delay line and its clock buffer there dropped 2.99% on VDD
+# (run G2). M7 pairs every 2.7 um west of the bands, twice release 1.2's, carry the current
+# down that strip: 2.77% in the same layout otherwise (run G3).
+set m7_strap {0.544 0.544 2.7}
