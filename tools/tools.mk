@@ -5,7 +5,8 @@
 synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(LANES) $(THREADS) $(SDC_FUNC) \
 	> $(1)/synth.log 2>&1
 
-# synthesis of another source tree $(2), with its own copy of this script, to $(1)/synth.v
+# synthesis of another source tree $(2), with its own copy of this script, to $(1)/synth.v; it
+# reads $(2)/rtl/*.sv and $(2)/constraints/func.sdc (a release's patched copy, eco.mk)
 synthesize_tree = gatesyn --run-record $(1)/synth.run.json $(2)/tools/synth.tcl $(1) $(LANES) $(THREADS) \
 	> $(1)/synth.log 2>&1
 
@@ -38,10 +39,11 @@ EQUIVALENCE_WALL_S ?= 1200
 
 # netlist $(1), synthesis stages $(2), working folder $(3); with $(4) set, one gate of the
 # netlist copy gets two inputs swapped, and the check must then find the difference; file $(5)
-# lists spare flops that take the names of the RTL registers that they hold
+# lists spare flops that take the names of the RTL registers that they hold; $(6), where given,
+# lists the RTL files in place of the tree's (a release's patched copy)
 equivalence_check = tools/equivalence.sh --netlist $(1) --stages $(2) --work $(3) --lanes $(LANES) \
 	--threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_S)$(if $(4), --swap-one-gate)$(if $(5), \
-	--renames $(5)) $(RTL)
+	--renames $(5)) $(if $(6),$(6),$(RTL))
 
 # ---------------------------------------------------------------------------------------
 # The project's own checks (checks.mk)
