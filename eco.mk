@@ -7,10 +7,20 @@ ECO := build/eco
 # Both older releases repeat exactly only at the thread count of their sign-off.
 RELEASE_THREADS := 8
 
-.PHONY: release-1.0 release-1.1 release-netlists
+.PHONY: release-1.0 release-1.1 release-netlists release-patches release-patches-check
 
 release-1.0: $(REL10)/release.sha256
 release-1.1: $(ECO)/release.sha256
+
+# Each release's RTL is a patch against the tree's rtl/, written from the release commits in git's
+# history (scripts/release_patches.py), and empty where the tree equals the release. Once the
+# tree's RTL changes, make release-patches writes them anew, and release-patches-check fails
+# while a committed one is not what it writes.
+release-patches:
+	python3 scripts/release_patches.py eco
+
+release-patches-check:
+	python3 scripts/release_patches.py eco --check
 
 # a committed netlist, unpacked and held to its checksum
 define unpack_netlist
