@@ -1,13 +1,15 @@
-# Releases 1.0 and 1.1, rebuilt from their synthesized netlists in eco/, as the base of the
-# metal-only change of release 1.2 (metal.mk). The Makefile includes this file.
+# Releases 1.0 and 1.1, rebuilt from their RTL as patches against the tree's (eco/), as the base
+# of the metal-only change of release 1.2 (metal.mk), whose own netlist comes from its patch too.
+# The Makefile includes this file.
 
 REL10 := build/rel10
 ECO := build/eco
+REL12 := build/rel12
 
 # Both older releases repeat exactly only at the thread count of their sign-off.
 RELEASE_THREADS := 8
 
-.PHONY: release-1.0 release-1.1 release-netlists release-patches release-patches-check
+.PHONY: release-1.0 release-1.1 release-patches release-patches-check
 
 release-1.0: $(REL10)/release.sha256
 release-1.1: $(ECO)/release.sha256
@@ -22,13 +24,42 @@ release-patches:
 release-patches-check:
 	python3 scripts/release_patches.py eco --check
 
-# a committed netlist, unpacked and held to its checksum
-define unpack_netlist
-	@mkdir -p $(@D)
-	xz -dc $< > $@.new
-	grep -F " $@" eco/release-netlists.sha256 | sed 's|$@|$@.new|' | sha256sum --check --quiet || \
-	  { echo "$< does not unpack to the committed netlist"; exit 1; }
-	mv $@.new $@
+# What the tree's synthesis reads besides the RTL; a release's copy takes them as they are.
+RELEASE_TREE_FILES := constraints/func.sdc tools/synth.tcl
+TREE_RTL_FILES := $(shell find rtl -type f 2>/dev/null | LC_ALL=C sort)
+
+# Release $(1)'s sources in $(2)/src: a copy of the tree's rtl/ with eco/release-$(1).rtl.patch
+# applied, and the tree's constraints and synthesis script beside it. The tree's synthesis of that
+# copy writes $(2)/synth.v and its stages, and the netlist must equal the one that the release
+# was laid out from (eco/release-netlists.sha256), or it is set aside and the chain stops.
+define release_synthesis
+$(2)/src.inputs: $(TREE_RTL_FILES) eco/release-$(1).rtl.patch $(RELEASE_TREE_FILES) FORCE
+	$$(hash_inputs)
+
+$(2)/src/.patched: $(2)/src.inputs
+	rm -rf $(2)/src
+	mkdir -p $(2)/src/constraints $(2)/src/tools
+	cp -r rtl $(2)/src/
+	cp constraints/func.sdc $(2)/src/constraints/
+	cp tools/synth.tcl $(2)/src/tools/
+	if grep -q '^@@' eco/release-$(1).rtl.patch; then \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(2)/src < eco/release-$(1).rtl.patch || \
+	  { echo "eco/release-$(1).rtl.patch does not apply to the tree's rtl/: make release-patches"; exit 1; }; \
+	fi
+	touch $$@
+
+# the netlist is made again only when the copy's contents change
+$(2)/synth.inputs: $(2)/src/.patched FORCE
+	@mkdir -p $$(@D)
+	{ echo "LANES=$$(LANES)"; (cd $(2)/src && sha256sum rtl/*.sv $(RELEASE_TREE_FILES)); } > $$@.new; \
+	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/synth.v: $(2)/synth.inputs eco/release-netlists.sha256
+	$$(call synthesize_tree,$(2),$(2)/src)
+	grep -F " $$@" eco/release-netlists.sha256 | sha256sum --check --quiet || \
+	  { mv $$@ $$@.wrong; echo "synthesis of release $(1)'s sources is not its netlist ($$@.wrong)"; exit 1; }
+
+$(2)/stages/hints.lec: $(2)/synth.v ;
 endef
 
 # A sub-make with BUILD set to one of these folders runs the layout flow there, and must not
@@ -37,8 +68,7 @@ ifneq ($(BUILD),$(REL10))
 ifneq ($(BUILD),$(ECO))
 
 # release 1.0: the tree's layout flow on release 1.0's synthesized netlist
-$(REL10)/synth.v: eco/release-1.0.synth.v.xz eco/release-netlists.sha256
-	$(unpack_netlist)
+$(eval $(call release_synthesis,1.0,$(REL10)))
 
 $(REL10)/release.sha256: $(REL10)/synth.v eco/release-1.0.sha256 FORCE
 	$(MAKE) BUILD=$(REL10) THREADS=$(RELEASE_THREADS) -o $(REL10)/synth.v $(REL10)/final.odb
@@ -47,8 +77,7 @@ $(REL10)/release.sha256: $(REL10)/synth.v eco/release-1.0.sha256 FORCE
 	cmp -s eco/release-1.0.sha256 $@ || cp eco/release-1.0.sha256 $@
 
 # release 1.1: its ECO stages on release 1.0, with release 1.1's synthesized netlist
-$(ECO)/synth.v: eco/release-1.1.synth.v.xz eco/release-netlists.sha256
-	$(unpack_netlist)
+$(eval $(call release_synthesis,1.1,$(ECO)))
 
 $(ECO)/eco_logic_changes.tcl: $(REL10)/release.sha256 $(ECO)/synth.v scripts/eco_patch.py \
 		scripts/netlist_graph.py scripts/scan_chains.py
@@ -97,20 +126,3 @@ $(ECO)/release.sha256: $(ECO)/final.odb eco/release-1.1.sha256
 
 endif
 endif
-
-# The committed netlists from the release commits, which git must hold: synthesis of release
-# 1.0's tree, and of release 1.1's tree with its patches applied.
-RELEASE_1_0_COMMIT := d3cb611
-RELEASE_1_1_COMMIT := 3242daa
-RELEASE_WORK := build/release-netlists
-
-release-netlists:
-	rm -rf $(RELEASE_WORK)
-	git worktree add --detach $(RELEASE_WORK)/1.0 $(RELEASE_1_0_COMMIT)
-	git worktree add --detach $(RELEASE_WORK)/1.1 $(RELEASE_1_1_COMMIT)
-	$(MAKE) -C $(RELEASE_WORK)/1.0 synth
-	$(MAKE) -C $(RELEASE_WORK)/1.1 eco-src build/eco/synth.v
-	xz -9 -c $(RELEASE_WORK)/1.0/build/flow/synth.v > eco/release-1.0.synth.v.xz
-	xz -9 -c $(RELEASE_WORK)/1.1/build/eco/synth.v > eco/release-1.1.synth.v.xz
-	git worktree remove --force $(RELEASE_WORK)/1.0
-	git worktree remove --force $(RELEASE_WORK)/1.1
