@@ -55,12 +55,14 @@ checks: check-floorplan check-cells check-bands-routed check-clocks loop-timing 
 
 # Release 1.1 judges its routed layout here, whose spare flops stay out of the chains.
 FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+# the RTL whose synchronizers the scan check leaves out (release 1.2's copy for its layout)
+CHECK_RTL ?= rtl
 UNSCANNED ?=
 UNCLOCKED ?=
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  --netlist $(NETLIST) $(if $(UNSCANNED),--unscanned $(UNSCANNED))
+	  --netlist $(NETLIST) --rtl $(CHECK_RTL) $(if $(UNSCANNED),--unscanned $(UNSCANNED))
 
 check-cells: $(STAGE_DEFS)
 	python3 scripts/check_cells.py --netlist $(NETLIST) $(STAGE_DEFS)
@@ -83,11 +85,14 @@ scan-shift-sim: $(SCAN_DEF)
 	python3 scripts/scan_shift_sim.py --def $(SCAN_DEF) --netlist $(CHECKS)/scan/netlist.v \
 	  --out $(CHECKS)/scan --simulate "$(call check_simulate,$(CHECKS)/scan/files.f,scan_shift_tb,1)"
 
-# a changed copy of the RTL (release 1.1) stands in for rtl/ where RESET_RTL names it
+# a changed copy of the RTL stands in for rtl/ where RESET_RTL names it, and RESET_DESIGN names
+# a design file whose list of sources stands in for design.json's (release 1.2's copy)
 RESET_RTL ?=
+RESET_DESIGN ?=
 
 reset-sim:
 	python3 scripts/reset_sim.py --out $(CHECKS)/reset $(if $(RESET_RTL),--rtl $(RESET_RTL)) \
+	  $(if $(RESET_DESIGN),--design $(RESET_DESIGN)) \
 	  --simulate "four_state=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1)" \
 	  --simulate "random_start_1=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1,prach)" \
 	  --simulate "random_start_2=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,2,prach)" \

@@ -10,12 +10,13 @@ CI_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions,froz
 bench:
 	scripts/run_bench.sh
 
-# sources only: the lock, the design description, the bench, coverage and mutants
-ci-bench:
+# sources only: the lock, the design description, the bench, coverage and mutants, on release
+# 1.2's RTL, which its design file names in its patched copy
+ci-bench: $(REL12)/src/.patched
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
-# releases 1.0 and 1.1 rebuilt from their netlists, release 1.2's metal-only change on them, its
-# GDS and hand-off views
+# releases 1.0 and 1.1 rebuilt from their RTL patches, release 1.2's metal-only change on them,
+# its GDS and hand-off views
 ci-flow:
 	$(MAKE) THREADS=8 metal-finish metal-views
 
@@ -38,7 +39,7 @@ ci: ci-bench ci-early ci-layout ci-equivalence ci-checks
 # everything from a clean build folder, then the whole sign-off and the own checks, which run
 # whatever the sign-off says
 signoff:
-	rm -rf build/flow $(REL10) $(ECO) $(METAL)
+	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL)
 	$(MAKE) THREADS=8 metal-finish metal-views metal-picture
 	$(MAKE) metal-equivalence
 	verdict=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_metal || verdict=$$?; \
