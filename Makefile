@@ -100,7 +100,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include checks.mk
-include ci.mk
 include eco.mk
 include grade.mk
 include metal.mk
+# last, since its prerequisites name the release folders that eco.mk and metal.mk set
+include ci.mk
