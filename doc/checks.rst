@@ -65,7 +65,7 @@ Checks
      - Each bit leaves ``scan_out[i]`` exactly the chain's length later, inverted as the chain
        inverts, and no bit is unknown
    * - ``reset-sim``
-     - RTL of ``design.json``, ``tests/reset_tb.sv``
+     - RTL of ``design.json`` (or of ``RESET_DESIGN``), ``tests/reset_tb.sv``
      - Control outputs (``ing_tready``, ``rpt_tvalid``, ``rpt_tlast``, ``reg_ack``) after both
        resets are held for their minimum length of 8 cycles of their clock, then 400
        ``reg_clk`` cycles of idle ports. One run from an unknown state and three from random
@@ -220,7 +220,10 @@ Release 1.2
 -----------
 
 ``make metal-checks`` runs them on release 1.2's layout in ``build/metal``, with release 1.0's
-placement stages from ``build/rel10`` (which the later releases keep) and the tree's RTL. A spare
+placement stages from ``build/rel10`` (which the later releases keep) and release 1.2's RTL in
+its patched copy: the reset simulation takes its sources from ``design_1v2.json``
+(``RESET_DESIGN``) and the floorplan check its synchronizers from ``build/rel12/src/rtl``
+(``CHECK_RTL``), so both still judge release 1.2 once the tree's RTL moves on. A spare
 flop is left out of the chain count and the clock check only while its clock pin is still on its
 cluster's tie net, so the flop that release 1.2 takes (``spare_r3c8_flop1``) is judged like any
 other scan flop and sink. Before that, both checks left out every flop named ``spare_``. On a copy

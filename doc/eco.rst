@@ -22,7 +22,7 @@ The start
 
 The start is release 1.0's final database, rebuilt by ``make`` at the thread count of its
 sign-off (eight, whatever ``THREADS`` the ECO itself runs at); at release 1.1 from the tree in
-``build/flow``, from release 1.2 from release 1.0's committed netlist in ``build/rel10``. The
+``build/flow``, from release 1.2 from release 1.0's RTL patch in ``build/rel10``. The
 rebuild is deterministic, and its DEF equals that of a rebuild of the release commit byte for
 byte (run E1). ``eco/release-1.0.sha256`` holds the checksums of the released ``final.def`` and
 ``final.v``, and the ECO stops unless the rebuilt start matches them, so a start that drifted
@@ -159,27 +159,47 @@ Sources and bases
 
 From release 1.2 on, ``rtl/``, ``model/`` and ``tb/`` hold the newest release's sources, so a reader
 of the tree sees the block that ships. The chain that builds release 1.2 still needs the layouts
-of the two older releases, and those come from their synthesized netlists, committed in ``eco/``
-compressed with ``xz`` together with a checksum file:
+of the two older releases, and each release of the chain is built from its own RTL, which
+``eco/`` holds as a patch against the tree's ``rtl/``:
 
-* ``release-1.0.synth.v.xz`` is what synthesis gave for release 1.0 (the tree at ``d3cb611``).
-  The layout flow of the tree, at eight threads, turns it into release 1.0's routed database in
-  ``build/rel10``, and the chain stops unless that DEF and netlist match the committed
-  checksums of the released ones.
-* ``release-1.1.synth.v.xz`` is what synthesis gave for release 1.1's changed RTL (``3242daa``).
-  Release 1.1's ECO stages, unchanged, turn release 1.0's database into release 1.1's in
-  ``build/eco``, and the chain stops unless that DEF matches its committed checksum.
+* ``release-1.0.rtl.patch`` gives release 1.0's RTL (``rtl/`` of ``d3cb611``). The tree's
+  synthesis of the patched copy (``build/rel10/src``) gives release 1.0's netlist, and the layout
+  flow of the tree, at eight threads, turns it into release 1.0's routed database in
+  ``build/rel10``. The chain stops unless that DEF and netlist match the committed checksums of
+  the released ones (``release-1.0.sha256``).
+* ``release-1.1.rtl.patch`` gives release 1.1's changed RTL: ``rtl/`` of ``3242daa`` with that
+  commit's own ``eco/stat_hold.patch`` and ``eco/stat_hold_bench.patch`` applied in that order,
+  as its ``make eco-src`` did. Its netlist (``build/eco/synth.v``) goes into release 1.1's ECO
+  stages, unchanged, which turn release 1.0's database into release 1.1's in ``build/eco``, and
+  the chain stops unless that DEF matches its committed checksum (``release-1.1.sha256``).
+* ``release-1.2.rtl.patch`` gives release 1.2's RTL (``rtl/`` of ``1df9e6b``). It is empty while
+  the tree holds release 1.2's RTL; once the tree's RTL moves on (the 1.6 GHz grade), it holds
+  the way back. Its netlist is ``build/rel12/synth.v`` (next section), and ``make release-1.2``
+  holds the chain's final DEF and netlist to ``release-1.2.sha256`` (those of run S7).
 
-``make release-netlists`` regenerates both files from the two commits. A rebuild of release
-1.1's commit gives the same final DEF as its closing run byte for byte (run M3).
+For each release ``make`` copies the tree's ``rtl/``, ``constraints/func.sdc`` and
+``tools/synth.tcl`` into the release's ``src`` folder, applies the patch there (``patch -p1`` with
+no fuzz) and synthesizes the copy with the copied script (``synthesize_tree``). Each netlist must
+equal the one that the release was laid out from, whose checksum ``release-netlists.sha256``
+holds; a netlist that does not is moved aside (``synth.v.wrong``) and the chain stops. The patches
+cover ``rtl/`` only: the three releases share the tree's function-mode constraints, and the
+generator stops if a release's ``constraints/func.sdc`` differs from the tree's.
+
+``make release-patches`` writes the three patches from the release commits, which git's history
+must hold, against the working tree's ``rtl/``, and ``make release-patches-check`` fails while a
+committed patch is not what it writes. Whenever ``rtl/`` changes, the patches are written again
+and committed with it. Run P1 rebuilt all three releases from their patches in an empty build
+folder, to the same netlists, DEFs and final netlists as before. A rebuild of release 1.1's commit
+gives the same final DEF as its closing run byte for byte (run M3).
 
 The difference
 --------------
 
-The tree's RTL is synthesized as for a fresh layout (``build/flow/synth.v``). The changed end
-points and new registers are found as in release 1.1, by simulating both netlists from common
-leaves (``scripts/eco_patch.py``). ``scripts/metal_patch.py`` then builds each change from spare
-kinds:
+Release 1.2's RTL, the tree's with ``release-1.2.rtl.patch`` applied in ``build/rel12/src``, is
+synthesized as for a fresh layout (``build/rel12/synth.v``, with its stages beside it). The
+changed end points and new registers are found as in release 1.1, by simulating both netlists
+from common leaves (``scripts/eco_patch.py``). ``scripts/metal_patch.py`` then builds each change
+from spare kinds:
 
 * A changed end point keeps its release logic and gains an OR term, ``D' = D | (f1 & f2 ...)``,
   whose factors are release nets within 40 um of the end point, or a new register's output, or
@@ -274,3 +294,9 @@ The sign-off's ``equiv`` and ``rtl`` pair registers by function and pass. The te
 pairs registers by name, and left ``last_held`` without a partner under its spare name (exit 2,
 undecided). Its netlist copy now gives the spare flop the register's name, from the change's
 report, and the proof passes.
+
+The two sign-off checks and the own proof compare with release 1.2's own RTL, not the tree's:
+the own proof reads the patched copy in ``build/rel12/src`` with the stages of its synthesis,
+and the sign-off's design file ``design_1v2.json`` lists the same copy, with
+``build/rel12/synth.v`` as ``files.synth``. The own reset and floorplan checks of release 1.2
+read the copy too.

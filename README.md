@@ -91,29 +91,34 @@ What was judged on less than the whole, or is listed as a miss:
 | 1.1 | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa` |
 | 1.2 | `1df9e6b` (tag `v1.2` where tags are fetched); the next commit adds only this README's release line and the CI record | closing run S7 on `0ce91d8` (`runs/S7.rst`) | `make signoff` on this tree |
 
-In this tree `make` builds release 1.2 as the chain of all three: release 1.0's layout from its
-committed synthesized netlist (`build/rel10`), release 1.1's ECO on it from its committed netlist
-(`build/eco`), each held to the released DEF's checksum (run M3), then release 1.2's metal-only
-stages (`build/metal`). `rtl/`, `model/` and `tb/` hold release 1.2's sources.
+In this tree `make` builds release 1.2 as the chain of all three, each release from its own RTL,
+which `eco/release-1.*.rtl.patch` gives as a patch against the tree's `rtl/`: release 1.0's
+layout (`build/rel10`), release 1.1's ECO on it (`build/eco`), each held to the released DEF's
+checksum, then release 1.2's metal-only stages (`build/metal`). Each release's copy of the RTL
+(`build/rel10/src`, `build/eco/src`, `build/rel12/src`) is synthesized by the tree's synthesis and
+must give the netlist that the release was laid out from (`eco/release-netlists.sha256`; run P1).
+`rtl/`, `model/` and `tb/` hold release 1.2's sources, so its patch is empty for now.
 
 ## Building
 
 The project needs the installed tools named in `tools/README.rst` (synthesis, place and route,
 simulation and equivalence), OpenROAD and KLayout for pictures, the GDS merge and the own window
-DRC, Yosys for the ECO scripts' proofs, xz, Verilator, and the machine's `signoff` command, which
+DRC, Yosys for the ECO scripts' proofs, GNU patch, Verilator, and the machine's `signoff` command, which
 is the project's sign-off. The tool invocations live in `tools/`.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make finish` | Synthesis of the tree's RTL in `build/flow`, and a fresh layout of it through the GDS (not a release) |
-| `make release-1.1` | Releases 1.0 and 1.1 rebuilt from `eco/`, each checked against its checksums |
+| `make release-1.1` | Releases 1.0 and 1.1 rebuilt from their RTL patches in `eco/`, each checked against its checksums |
 | `make metal-finish` | Release 1.2: the spare patch, `metal_logic`, `metal_repair`, the final stage, the GDS and the frozen table in `build/metal` |
 | `make metal-views` | Release 1.2's hand-off views in `build/metal/views` (`doc/integration.rst`) |
-| `make metal-equivalence` | Release 1.2's routed netlist against the RTL |
+| `make release-1.2` | Release 1.2's chain at eight threads, its final DEF and netlist checked against `eco/release-1.2.sha256` |
+| `make metal-equivalence` | Release 1.2's routed netlist against its RTL (`build/rel12/src`) |
 | `make metal-checks` | The own checks on release 1.2 (`doc/checks.rst`) |
 | `make metal-drc-windows` | The own DRC of the touched windows that no sign-off draw reaches |
 | `make metal-frozen` | Copies the generated frozen table into `signoff/` |
-| `make release-netlists` | Regenerates `eco/release-1.*.synth.v.xz` from the release commits |
+| `make release-patches` | Writes `eco/release-1.*.rtl.patch` from the release commits against the tree's `rtl/`; run it whenever `rtl/` changes |
+| `make release-patches-check` | Fails while a committed release patch is not what `make release-patches` writes |
 | `make bench` | The testbench in Verilator |
 | `make power-sources` | The chip's bump pads on the M9 straps, for the drop analysis |
 | `make metal-readme-pictures` | This README's pictures |
