@@ -500,6 +500,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 
      - 
      - Windows that the change touches, and their coverage (runs/DRC.rst)
+   * - P1
+     - 2026-12-24
+     - Releases 1.0, 1.1 and 1.2 rebuilt from their RTL patches (eco/release-*.rtl.patch) in an empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - All netlists, final DEFs and final netlists equal to the held checksums (runs/P1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
