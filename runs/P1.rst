@@ -84,9 +84,9 @@ build/signoff-rel12-src`` (6 min 10 s) read ``design_1v2.json``, the RTL in
             note: not a full proof: 16 of 49148 compare points rest on 20000 random cycles (u_combiner.i_high_low[10], u_combiner.i_high_low[11], u_combiner.i_high_low[12] and 13 more)
     SIGNOFF PARTIAL prach_metal (not signed off): 3 passed
 
-``make metal-equivalence``, now on the copy's RTL and ``build/rel12/stages``, ended with eqcheck
-exit 0 after 29 s (equivalent, netlist ``4741481e9be4edce``). The two own checks whose RTL
-changed passed on release 1.2's variables: ``reset-sim`` from ``design_1v2.json`` (4 of 4) and
+``make metal-equivalence``, now on the copy's RTL and ``build/rel12/stages``, ended with the
+checker's exit 0 after 29 s (equivalent, netlist ``4741481e9be4edce``). The two own checks whose
+RTL changed passed on release 1.2's variables: ``reset-sim`` from ``design_1v2.json`` (4 of 4) and
 ``check-floorplan`` with the copy's synchronizers (31 items, with the one listed miss of starting
 utilization, as in S7).
 
