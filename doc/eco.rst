@@ -158,7 +158,8 @@ Sources and bases
 -----------------
 
 From release 1.2 on, ``rtl/``, ``model/`` and ``tb/`` hold the newest release's sources, so a reader
-of the tree sees the block that ships. The chain that builds release 1.2 still needs the layouts
+of the tree sees the block that ships; ``rtl/`` has since taken the timing changes of the 1.6 GHz
+grade (``grade_1g6.rst``). The chain that builds release 1.2 still needs the layouts
 of the two older releases, and each release of the chain is built from its own RTL, which
 ``eco/`` holds as a patch against the tree's ``rtl/``:
 
@@ -172,10 +173,11 @@ of the two older releases, and each release of the chain is built from its own R
   as its ``make eco-src`` did. Its netlist (``build/eco/synth.v``) goes into release 1.1's ECO
   stages, unchanged, which turn release 1.0's database into release 1.1's in ``build/eco``, and
   the chain stops unless that DEF matches its committed checksum (``release-1.1.sha256``).
-* ``release-1.2.rtl.patch`` gives release 1.2's RTL (``rtl/`` of ``1df9e6b``). It is empty while
-  the tree holds release 1.2's RTL; once the tree's RTL moves on (the 1.6 GHz grade), it holds
-  the way back. Its netlist is ``build/rel12/synth.v`` (next section), and ``make release-1.2``
-  holds the chain's final DEF and netlist to ``release-1.2.sha256`` (those of run S7).
+* ``release-1.2.rtl.patch`` gives release 1.2's RTL (``rtl/`` of ``1df9e6b``). It was empty
+  while the tree held release 1.2's RTL; since the grade's timing changes it holds the way back
+  (``report_output.sv``, ``sdf_stage.sv``). Its netlist is ``build/rel12/synth.v`` (next
+  section), and ``make release-1.2`` holds the chain's final DEF and netlist to
+  ``release-1.2.sha256`` (those of run S7).
 
 For each release ``make`` copies the tree's ``rtl/``, ``constraints/func.sdc`` and
 ``tools/synth.tcl`` into the release's ``src`` folder, applies the patch there (``patch -p1`` with

@@ -12,9 +12,10 @@ and ``tools/synth.tcl`` to ``build/rel10/src``, ``build/eco/src`` and ``build/re
 applies each patch with no fuzz, and synthesizes each copy with the tree's synthesis. Release
 1.2's metal patch, its equivalence proof and its sign-off now read ``build/rel12``.
 
-The run was made in a worktree of branch ``releases-from-sources`` at ``27ed377``, in an empty
-build folder, at eight threads, one job at a time. The later commits of the branch change only
-the include order of the make files and the notes.
+The first run was made in a worktree of branch ``releases-from-sources`` at ``27ed377``, in an
+empty build folder, at eight threads, one job at a time, while the tree's ``rtl/`` still equalled
+release 1.2's; the commits after it up to the merge change only the include order of the make
+files and the notes.
 
 .. code-block:: text
 
@@ -61,6 +62,15 @@ before, byte for byte:
      - ``signoff/prach_metal.frozen.toml``
      - equal
 
+The branch then took in main (``b46630a``), whose RTL had moved on with the 1.6 GHz grade's
+timing changes (``report_output.sv`` and ``sdf_stage.sv``). ``make release-patches-check`` failed on
+all three patches, ``make release-patches`` wrote them again (release 1.2's now holds the way back
+from those two files, ``a3e364f``), and the chain ran once more in an empty build folder: ``make
+THREADS=8 release-1.0 release-1.1`` in 5 min 39 s, ``make THREADS=8 metal-finish`` in 4 min 28 s
+and ``make THREADS=8 release-1.2`` in 2 s. Every file in the table came out equal again, and
+release 1.2's copy in ``build/rel12/src/rtl`` equalled ``rtl/`` of ``1df9e6b`` file for file while
+the tree's differed in the two files.
+
 ``metal_changes.tcl`` differs from S7's only in its first two lines, which name the new netlist's
 path (``build/rel12/synth.v`` for ``build/flow/synth.v``).
 
@@ -72,8 +82,8 @@ After ``make release-patches``, release 1.2's patch held the way back. The three
 the held netlists again (32 s for all three), and release 1.2's copy equalled ``rtl/`` of
 ``1df9e6b`` file for file. The scratch worktree was then removed.
 
-On the rebuilt layout, ``signoff run signoff/prach_metal.toml --only design,equiv,rtl -j 4 --out
-build/signoff-rel12-src`` (6 min 10 s) read ``design_1v2.json``, the RTL in
+On the first rebuilt layout, ``signoff run signoff/prach_metal.toml --only design,equiv,rtl -j 4
+--out build/signoff-rel12-src`` (6 min 10 s) read ``design_1v2.json``, the RTL in
 ``build/rel12/src/rtl`` and ``build/rel12/synth.v``, with the same notes as run S7:
 
 .. code-block:: text
@@ -89,6 +99,11 @@ checker's exit 0 after 29 s (equivalent, netlist ``4741481e9be4edce``). The two 
 RTL changed passed on release 1.2's variables: ``reset-sim`` from ``design_1v2.json`` (4 of 4) and
 ``check-floorplan`` with the copy's synchronizers (31 items, with the one listed miss of starting
 utilization, as in S7).
+
+These three, the own proof and the two own checks were not repeated after the merge: the files
+that they read (``design_1v2.json``, the copy's RTL, ``build/rel12/synth.v`` and its stages, the
+final netlist and DEF) came out byte for byte the same, and none reads the tree's ``rtl/`` but
+for the macro models in ``rtl/models``, which the merge left unchanged.
 
 Not checked here: the whole sign-off, ``make signoff`` and ``make ci`` as a whole (``ci-bench``'s
 bench, coverage and mutants on the copy included), the views, the picture, the equivalence

@@ -510,7 +510,7 @@ each lane count have a page of their own (Cells for each lane count).
      - 0
      - 
      - 
-     - All netlists, final DEFs and final netlists equal to the held checksums (runs/P1.rst)
+     - All netlists, final DEFs and final netlists equal to the held checksums, before and after the tree's RTL took the grade's changes (runs/P1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

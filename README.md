@@ -97,7 +97,8 @@ layout (`build/rel10`), release 1.1's ECO on it (`build/eco`), each held to the 
 checksum, then release 1.2's metal-only stages (`build/metal`). Each release's copy of the RTL
 (`build/rel10/src`, `build/eco/src`, `build/rel12/src`) is synthesized by the tree's synthesis and
 must give the netlist that the release was laid out from (`eco/release-netlists.sha256`; run P1).
-`rtl/`, `model/` and `tb/` hold release 1.2's sources, so its patch is empty for now.
+`model/` and `tb/` hold release 1.2's sources, and `rtl/` holds release 1.2's RTL with the timing
+changes of the 1.6 GHz grade (`doc/grade_1g6.rst`), which release 1.2's patch takes back out.
 
 ## Building
 
