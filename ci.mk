@@ -1,48 +1,70 @@
 # Continuous integration and sign-off targets. The Makefile includes this file.
 
-SIGNOFF_CONFIG := signoff/prach_metal.toml
+# The 1.6 GHz grade is the default sign-off; release 1.2 keeps its own (make signoff-1.2).
+SIGNOFF_CONFIG := signoff/prach_1g6.toml
+RELEASE_CONFIG := signoff/prach_metal.toml
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 CI_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions,frozen
 
-.PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks ci-equivalence signoff bench
+.PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks ci-equivalence signoff signoff-1.2 bench
 
 bench:
 	scripts/run_bench.sh
 
-# sources only: the lock, the design description, the bench, coverage and mutants, on release
-# 1.2's RTL, which its design file names in its patched copy
+# sources only: the lock, the design description, the bench, coverage and mutants, on the tree's
+# RTL at the grade's period, and on release 1.2's RTL, which its design file names in its
+# patched copy
 ci-bench: $(REL12)/src/.patched
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-1g6
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
 # releases 1.0 and 1.1 rebuilt from their RTL patches, release 1.2's metal-only change on them,
-# its GDS and hand-off views
+# its GDS and hand-off views; then the grade to GDS and its views
 ci-flow:
 	$(MAKE) THREADS=8 metal-finish metal-views
+	$(MAKE) THREADS=8 grade-finish grade-views
 
-# constraints and taps on the placed design, which is release 1.1's and stays as it is
+# constraints and taps on the placed designs: the grade's, and release 1.2's, which is release
+# 1.1's and stays as it is
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(ECO)/final.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(GRADE_BUILD)/detail_place.def --out build/signoff-early-1g6
+	signoff run $(RELEASE_CONFIG) --early $(ECO)/final.def --out build/signoff-early
 
-# legality, supplies, routing and slack of the routed design; what fails must be pending
+# legality, supplies, routing and slack of the routed designs; what fails must be pending
 ci-layout: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-1g6
+	signoff run $(RELEASE_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
 
 ci-checks: ci-flow
+	$(MAKE) -f checks.mk $(GRADE_CHECK_VARS) check-floorplan check-cells check-views checks-selftest
 	$(MAKE) -f checks.mk $(METAL_CHECK_VARS) check-floorplan check-cells check-views checks-selftest
+	$(MAKE) grade-constraints-check release-patches-check
 
 ci-equivalence: ci-flow
+	$(MAKE) grade-equivalence grade-equivalence-selftest
 	$(MAKE) metal-equivalence metal-equivalence-selftest
 
 ci: ci-bench ci-early ci-layout ci-equivalence ci-checks
 
-# everything from a clean build folder, then the whole sign-off and the own checks, which run
-# whatever the sign-off says
+# The grade from a clean build folder: release 1.2's layout and views first (the frozen start
+# and the reference LEF), then the grade, its whole sign-off, the drop with the shifted bump
+# array, and the own checks, which run whatever the sign-off says.
 signoff:
+	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL) $(GRADE_BUILD)
+	$(MAKE) THREADS=8 metal-finish metal-views
+	$(MAKE) THREADS=8 grade-finish grade-views grade-picture
+	$(MAKE) grade-equivalence
+	verdict=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_1g6 || verdict=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -D bumps=_shifted --only power,ir --out build/signoff/prach_1g6_shifted \
+	  || verdict=1; $(MAKE) grade-checks || verdict=1; exit $$verdict
+
+# release 1.2 from a clean build folder, its whole sign-off and its own checks
+signoff-1.2:
 	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL)
 	$(MAKE) THREADS=8 metal-finish metal-views metal-picture
 	$(MAKE) metal-equivalence
-	verdict=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_metal || verdict=$$?; \
+	verdict=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_metal || verdict=$$?; \
 	  $(MAKE) metal-checks || verdict=1; $(MAKE) metal-drc-windows || verdict=1; exit $$verdict
 
 # the chip's bump points on the M9 straps, for the drop analysis
