@@ -50,12 +50,17 @@ add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitc
 lassign $m7_strap width spacing pitch
 set first_band [expr {$m7_band_start * $core_width + $band_period - $band_width}]
 set west_offset [expr {$pitch / 2.0 - $width - $spacing / 2.0}]
+set last_pair [expr {$first_band - $m7_band_clearance - 1.5 * $width - $spacing}]
+# A grade with a finer pitch counts its pairs back from the band, so that the last regular pair
+# stands as close to the band as the clearance allows and no extra pair crowds it.
+if {[info exists m7_pairs_from_band] && $m7_pairs_from_band} {
+  set west_offset [expr {$last_pair - floor(($last_pair - $west_offset) / $pitch) * $pitch}]
+}
 set west_count [expr {int(($first_band - $m7_band_clearance - 1.5 * $width - $spacing - $west_offset) / $pitch) + 1}]
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
   -offset $west_offset -number_of_straps $west_count
 # The pitch leaves up to one pitch free before the first band, where the lanes' last delay
 # lines stand, so one more pair goes as close to the band as the clearance allows.
-set last_pair [expr {$first_band - $m7_band_clearance - 1.5 * $width - $spacing}]
 if {$last_pair - ($west_offset + ($west_count - 1) * $pitch) >= $pitch / 2.0} {
   add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
     -offset $last_pair -number_of_straps 1

@@ -18,3 +18,7 @@ set scan_order_by_leaf 1
 # (run G2). M7 pairs every 2.7 um west of the bands, twice release 1.2's, carry the current
 # down that strip: 2.77% in the same layout otherwise (run G3).
 set m7_strap {0.544 0.544 2.7}
+# At that pitch the extra pair beside the first band overlapped the last regular one, and its
+# VSS strap was dropped next to lane 1's delay line (VSS 2.87% at the stated bumps, run G4), so
+# the pairs are counted back from the band instead.
+set m7_pairs_from_band 1
