@@ -167,6 +167,11 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	scripts/apply_case.sh tests/cases/views_band_blocked.sed $(VIEWS)/prach.lef $(SELFTEST)/views/band_blocked.lef
 	$(EXPECT_FAILURE) 'FAIL  M7 bands free in the LEF' $(check_views) --corners SS \
 	  --port-timing '$(SELFTEST)/views/good/port_timing_{corner}.txt' --lef $(SELFTEST)/views/band_blocked.lef
+	$(if $(REFERENCE_LEF),scripts/apply_case.sh tests/cases/views_reference_moved_pin.sed $(REFERENCE_LEF) \
+	  $(SELFTEST)/views/reference_moved_pin.lef)
+	$(if $(REFERENCE_LEF),$(EXPECT_FAILURE) 'FAIL  LEF pins against the reference' $(check_views) --corners SS \
+	  --port-timing '$(SELFTEST)/views/good/port_timing_{corner}.txt' \
+	  --reference-lef $(SELFTEST)/views/reference_moved_pin.lef)
 	scripts/apply_case.sh tests/cases/views_driven_clock.sed $(VIEWS)/prach_undriven_SS.sdc \
 	  $(SELFTEST)/views/driven_clock.sdc
 	$(call port_timing,SS,$(SELFTEST)/views/driven_clock.sdc,$(SELFTEST)/views/driven/port_timing_SS.txt)

@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.5 GHz
+     - Core clock, 1.5 GHz (1.6 GHz in the 1.6 GHz grade)
    * - ``core_rst_n``
      - in
      - 1

@@ -350,6 +350,10 @@ Clocks, resets and modes
      - 100 MHz
      - ``reg_port``
 
+The 1.6 GHz grade (release 1.3, sign-off configuration ``prach_1g6``) runs ``core_clk`` at
+625 ps, with everything else in this specification unchanged. Its budgets and the changes that
+close it are on its own page (Speed grade 1.6 GHz). The budgets below are those of 666.7 ps.
+
 Each domain has an active-low reset. It asserts asynchronously in a three-stage ``reset_sync`` and
 deasserts on the domain's clock. The synchronizer output feeds a two-stage pipelined reset tree,
 and the registers behind it reset synchronously, so every flip-flop except the synchronizers maps

@@ -49,13 +49,11 @@ add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitc
 # through a band.
 lassign $m7_strap width spacing pitch
 set first_band [expr {$m7_band_start * $core_width + $band_period - $band_width}]
-set west_offset [expr {$pitch / 2.0 - $width - $spacing / 2.0}]
+# A grade with a finer pitch keeps release 1.2's first pair (m7_offset_pitch), so that its M8
+# and the abstract's M8 obstructions stay release 1.2's.
+set offset_pitch [expr {[info exists m7_offset_pitch] ? $m7_offset_pitch : $pitch}]
+set west_offset [expr {$offset_pitch / 2.0 - $width - $spacing / 2.0}]
 set last_pair [expr {$first_band - $m7_band_clearance - 1.5 * $width - $spacing}]
-# A grade with a finer pitch counts its pairs back from the band, so that the last regular pair
-# stands as close to the band as the clearance allows and no extra pair crowds it.
-if {[info exists m7_pairs_from_band] && $m7_pairs_from_band} {
-  set west_offset [expr {$last_pair - floor(($last_pair - $west_offset) / $pitch) * $pitch}]
-}
 set west_count [expr {int(($first_band - $m7_band_clearance - 1.5 * $width - $spacing - $west_offset) / $pitch) + 1}]
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch \
   -offset $west_offset -number_of_straps $west_count

@@ -639,11 +639,15 @@ def check_reference(results, lef_path, reference_path, macro):
     results.judge(not (missing or extra or moved), "LEF pins against the reference",
                   f"{len(mine)} pins, reference {len(reference)}; missing {missing[:6]}, extra {extra[:6]}, "
                   f"other shapes {moved[:6]}")
+    # The abstract cuts the same blocked area into rectangles in its own way, so the areas are
+    # compared: equal unions have the area of their union.
     for layer in ("M7", "M8", "M9"):
-        own = sorted(lef_obstructions(lef_path, macro).get(layer, []))
-        given = sorted(lef_obstructions(reference_path, macro).get(layer, []))
-        results.judge(own == given, f"LEF {layer} obstructions against the reference",
-                      f"{len(own)} shapes, reference {len(given)}")
+        own = lef_obstructions(lef_path, macro).get(layer, [])
+        given = lef_obstructions(reference_path, macro).get(layer, [])
+        areas = [union_area(own), union_area(given), union_area(own + given)]
+        results.judge(len(set(areas)) == 1, f"LEF {layer} obstructions against the reference",
+                      f"{len(own)} shapes of {areas[0] / 1e6:.3f} um2, reference {len(given)} of "
+                      f"{areas[1] / 1e6:.3f} um2, together {areas[2] / 1e6:.3f} um2")
 
 
 def main(results):

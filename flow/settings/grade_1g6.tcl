@@ -18,7 +18,8 @@ set scan_order_by_leaf 1
 # (run G2). M7 pairs every 2.7 um west of the bands, twice release 1.2's, carry the current
 # down that strip: 2.77% in the same layout otherwise (run G3).
 set m7_strap {0.544 0.544 2.7}
-# At that pitch the extra pair beside the first band overlapped the last regular one, and its
-# VSS strap was dropped next to lane 1's delay line (VSS 2.87% at the stated bumps, run G4), so
-# the pairs are counted back from the band instead.
-set m7_pairs_from_band 1
+# The pairs keep release 1.2's places and add one between each two of them, so that the
+# abstract's M8 obstructions, which start at the first VDD strap, stay release 1.2's. At the
+# band the last pair then stands 0.1 um west of release 1.2's extra pair, which is left out
+# (run G4 lost that pair's VSS strap where both were drawn).
+set m7_offset_pitch 5.4
