@@ -25,8 +25,11 @@ name = "shift"
 sdc = ["constraints/shift_1g6.sdc"]
 
 # The grade is a fresh layout that must drop into release 1.2's place, so its pins, their order,
-# the outline and the ports are held to release 1.2's final layout.
+# the outline, the ports and the top of the grid (the M9 straps, which are the LEF's power pins,
+# and their vias) are held to release 1.2's final layout. M8 is not held, since the grade's
+# extra M7 straps land their vias on release 1.2's M8 straps.
 [frozen]
 start = "build/metal/final.def"
 keep = ["pins", "pin_order", "outline", "ports"]
+layers = ["V8", "M9", "V9"]
 reason = "the grade replaces release 1.2 in the same place of the chip, with the same LEF"
