@@ -45,9 +45,10 @@ samples the captured fields one core cycle after the synchronized level at the e
 
 The sign-off configuration ``signoff/prach_1g6.toml`` includes the grade's limits and names its own
 design file (``design_1g6.json``, core clock 0.625 ns, so that the testbench runs at that period)
-and its own layout folder (``build/1g6``). Its ``[frozen]`` table holds ``pins``, ``pin_order``,
-``outline`` and ``ports`` against release 1.2's final layout, and the own views check compares the
-grade's LEF size and pins with release 1.2's.
+and its own layout folder (``build/1g6``). Every signal pin is placed from release 1.0's final
+layout, which releases 1.1 and 1.2 keep. Its ``[frozen]`` table holds ``pins``, ``pin_order``,
+``outline``, ``ports`` and the layers V8, M9 and V9 against release 1.2's final layout, and the own
+views check compares the grade's LEF size, pins and M7 to M9 obstructions with release 1.2's.
 
 First timing
 ------------
@@ -131,11 +132,13 @@ report stage 140, all well inside the cap (32% is about 25,000 cells), so no mul
 stage for the cap alone.
 
 Hold is repaired at SS and FF after the clock tree, again at FF alone on the routed design, then
-setup is repaired at SS and FF, and a final hold pass at FF alone follows the setup repair
-(``eco_hold_final``), so that the hold buffers are counted on the final Vt mix (SG-7). The setup repair swaps cells by setup slack
-alone, so a swap that shortens a short path is mended by the final hold pass with a buffer on that
-path's own branch, and the sign-off's FF hold check in both modes judges the result. Hold buffers are counted by cause (SRAM pins, scan paths,
-ports, others) at every routed run. Release 1.2 had about 8,300.
+setup is repaired at SS and FF, and a final hold pass at SS and FF follows the setup repair
+(``eco_hold_final``), so that the hold buffers are counted on the final Vt mix (SG-7). The setup
+repair swaps cells by setup slack alone, so a swap that shortens a short path is mended by the
+final hold pass. That pass loads SS as well, so that no buffer it adds breaks setup there, and the
+sign-off's FF hold check in both modes judges the result. Hold buffers are counted by cause (SRAM
+pins, scan paths, ports, others) at every routed run (``scripts/hold_buffers.py``). Release 1.2
+has 8,558.
 
 Floorplan, grid and spares
 --------------------------
@@ -154,8 +157,8 @@ passes 3% at either alignment, the grid is strengthened there below M8, with ano
 outside the bands or denser M5 and M6 straps over the delay lines.
 
 The grade has the spare clusters of release 1.1's plan (the same cell kinds and pitch), placed on
-the routed design ahead of the routed hold and setup repair, so that it can take metal-only
-changes as well.
+the routed design ahead of the routed hold and setup repair (stage ``eco_spares``), so that it
+can take metal-only changes as well.
 
 Checks
 ------
@@ -164,3 +167,44 @@ The grade passes when ``signoff run signoff/prach_1g6.toml`` gives SIGNOFF PASS 
 checkout and every own check passes: scan shift and four-state reset simulations at 625 ps, cell
 count and SLVT share, floorplan and bands, clocks (skew and insertion over every sink), the
 excision loop at SS and FF, and the views against release 1.2's LEF.
+
+Results
+-------
+
+The closing run S8 (``make signoff`` from a clean checkout of ``2e53824``) gave SIGNOFF PASS for
+``prach_1g6`` with every own check passing. What closed the grade, in the order of the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Run
+   * - Nine copies of the report head's valid bit
+     - ``rpt_tready`` drove a tree of 65 load enables inside its 240 ps
+     - G1
+   * - One register copy of each IFFT stage's half and rotation selects for every eight bits
+     - each select drove over a hundred loads
+     - G1
+   * - Pins placed from release 1.0's layout
+     - the drop-in claim (``frozen`` pins and pin order)
+     - G2
+   * - Final hold pass at SS and FF after the setup ECO
+     - the setup ECO's swaps shorten hold paths; shift-mode hold is loaded only there
+     - G2
+   * - Scan chains ordered by clock leaf after the tree
+     - 4,343 scan hold buffers sat on hops between leaves
+     - G3
+   * - M7 pairs every 2.7 um west of the bands, on release 1.2's places and between them
+     - the drop at the shifted bump array (2.99% on VDD)
+     - G4 to G6
+
+The worst setup path at SS is ``rpt_tready`` into the report head (+29.4 ps), so the grade's worst
+path would sit at 595.6 ps. The flow's own extraction puts the worst path of each group at: core
+clock +24.9 ps (a twiddle multiplier of lane 1), ``excision_loop`` +34.1 ps, the register-port
+crossings +390.9 ps, the core reset +601.2 ps. No multiplier needed a pipeline stage, and the
+excision loop kept its logic, with synthesis and the repair putting its cells on SLVT where it
+needed. Hold buffers stand in front of two of its threshold D pins (bits 3 and 8) and one scan
+input (bit 0); the loop's setup at SS stays positive with them, since the final hold pass loads
+SS as well. The figures of every check are in
+the README and in ``runs/S8.rst``.

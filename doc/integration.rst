@@ -8,6 +8,52 @@ north-south bands, and power enters through M9 straps. The outline, macro placem
 clock structure are described in the specification (Floorplan, Power grid, and Clock tree, clock
 gating and scan), and what the ports and registers do in the interface specification.
 
+Release 1.3, the 1.6 GHz grade
+------------------------------
+
+Release 1.3 is a second speed grade of the same block, ``prach_1g6``, with the core clock at
+625 ps. It is a fresh layout of the tree's RTL, made to drop into release 1.2's place: the chip
+can take either grade with the same LEF, and only the timing views, the power and the drop
+differ. Release 1.2 stays the 1.5 GHz grade and keeps its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Function, registers, ports
+     - The same. ``CAPABILITY.version`` reads 3 in both, and the block does not report its
+       grade, since the chip identifies its own part
+   * - LEF
+     - Equal to release 1.2's: size, all 240 pin shapes, and the M7, M8 and M9 obstructions
+       (own views check against release 1.2's LEF). The sign-off's ``frozen`` check holds the
+       pins, their order, the outline, the ports and the V8, M9 and V9 layers to release 1.2's
+       layout
+   * - Liberty
+     - Written from the grade's own layout and constraints (``core_clk`` at 625 ps). Port budgets
+       are the same absolute times (270 ps, 365 ps, 2.0 ns), so the chip's budgets do not change
+   * - Power
+     - 170.35 mW on the grade's workload at SS (release 1.2: 157.8 mW at 1.5 GHz), an
+       estimate
+   * - Static drop
+     - With the bump array as stated, 2.19% on VDD and 2.56% on VSS (release 1.2: 2.28% and 2.50%). With the array shifted by half a pitch, 2.80% on VDD and 2.21% on VSS, at lane 1's 32x46 delay line
+   * - SLVT share
+     - 13.2% of the cells (release 1.2: 8.4%)
+   * - Clocks and scan
+     - A new tree. The 16 chains keep their pins and have 1,010 or 1,011 flops each, ordered by
+       clock leaf, so a chain description must come from release 1.3's DEF. Every scan flop
+       inverts, as in release 1.2
+   * - Power grid
+     - M7 carries a VDD and a VSS strap every 2.7 um west of the bands, twice release 1.2's, on
+       release 1.2's places and between them. M8 gains only the landing pads of those straps'
+       vias, and M9, the bands and the gaps are release 1.2's
+   * - Spare cells
+     - The clusters of release 1.1's plan (the same kinds and pitch), all unused and tied
+
+The views of release 1.3 come from ``make grade-views`` into ``build/1g6/views``, with the same
+files as below. Both bump alignments of the chip's array (VDD first at 12.5 um, or shifted by
+half a pitch to 37.5 um) are judged for this grade.
+
 Release 1.2
 -----------
 

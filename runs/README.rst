@@ -502,7 +502,7 @@ each lane count have a page of their own (Cells for each lane count).
      - Windows that the change touches, and their coverage (runs/DRC.rst)
    * - P1
      - 2026-12-24
-     - Releases 1.0, 1.1 and 1.2 rebuilt from their RTL patches (eco/release-*.rtl.patch) in an empty build folder
+     - Releases 1.0, 1.1 and 1.2 rebuilt from their RTL patches (``eco/release-*.rtl.patch``) in an empty build folder
      - 
      - 
      - 
@@ -511,6 +511,84 @@ each lane count have a page of their own (Cells for each lane count).
      - 
      - 
      - All netlists, final DEFs and final netlists equal to the held checksums, before and after the tree's RTL took the grade's changes (runs/P1.rst)
+
+   * - G1
+     - 2026-12-24
+     - Synthesis of the grade at 625 ps, timed by unit
+     - -21.9, ideal clocks, then +37.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79,280 then 82,335 synthesized
+     - Report stage and IFFT selects copied (runs/G1.rst)
+   * - G2
+     - 2026-12-24
+     - Grade to GDS, sign-off timing checks
+     - +22.5
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 68.8% of the core
+     - 97,261
+     - slack, electrical, frozen, clocks pass; 8,135 hold buffers (runs/G2.rst)
+   * - G3
+     - 2026-12-24
+     - Grade with scan chains ordered by clock leaf
+     - +20.6, flow
+     - 0
+     - +10.0, flow
+     - 5
+     - 0
+     - 68.0% of the core
+     - 93,420
+     - Hold buffers 4,411; shifted-bump VDD 2.98% (runs/G3.rst)
+   * - G4
+     - 2026-12-24
+     - Grade with M7 pairs every 2.7 um
+     - +25.5, flow
+     - 0
+     - +10.0, flow
+     - 3
+     - 0
+     - 68.1% of the core
+     - 93,566
+     - Shifted VDD 2.74%, stated VSS 2.87% from a dropped strap (runs/G4.rst)
+   * - G5
+     - 2026-12-24
+     - Grade with pairs counted from the band; whole sign-off
+     - +23.0
+     - 0
+     - +9.0
+     - 1
+     - 0
+     - 68.0% of the core
+     - 93,429
+     - 29 checks pass, record asks for --record; LEF M8 differs (runs/G5.rst)
+   * - G6
+     - 2026-12-24
+     - Grade with M7 pairs on release 1.2's places
+     - +24.9, flow
+     - 0
+     - +9.6, flow
+     - 3
+     - 0
+     - 68.1% of the core
+     - 93,422
+     - LEF equal to release 1.2's; drop 2.19/2.56% stated, 2.80/2.21% shifted (runs/G5.rst)
+   * - S8
+     - 2026-12-24
+     - make signoff from a clean checkout of 2e53824
+     - +29.4
+     - 0
+     - +7.7
+     - 3
+     - 0
+     - 68.1% of the core
+     - 93,422 (82,319 synthesized)
+     - SIGNOFF PASS prach_1g6, every own check passes (runs/S8.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

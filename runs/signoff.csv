@@ -15,6 +15,23 @@ prach,setup_slack_ns,0.028381
 prach,synth_cells,78711
 prach,timed_endpoints,65814
 prach,wire_length_um,513226
+prach_1g6,bench_lanes,2
+prach_1g6,bench_occasion_cycles,131072
+prach_1g6,cell_area_um2,14597.7
+prach_1g6,core_area_um2,40157.3
+prach_1g6,die_area_um2,41045.5
+prach_1g6,excepted_endpoints,408
+prach_1g6,exceptions,19
+prach_1g6,hold_slack_ns,0.007745
+prach_1g6,lane_cycles_per_occasion,262144
+prach_1g6,max_delays_ns,17.625
+prach_1g6,occasion_time_ns,81920
+prach_1g6,period_ns,0.625
+prach_1g6,power_mw,170.35
+prach_1g6,setup_slack_ns,0.029448
+prach_1g6,synth_cells,82319
+prach_1g6,timed_endpoints,67208
+prach_1g6,wire_length_um,523495
 prach_eco,bench_lanes,2
 prach_eco,bench_occasion_cycles,131072
 prach_eco,cell_area_um2,14554.1

@@ -4,141 +4,145 @@ Barbertonite-PRACH is the PRACH detector of the 64T64R macro radio unit. It take
 tones of all 16 receive beams from the extraction block, sums the 12 repetitions, removes tones
 that carry narrowband interference, correlates the kept tones against up to 64 Zadoff-Chu roots
 in two lanes with a 256-point IFFT each, and reports detected preambles with their timing
-advance. It is one flat ASAP7 hard macro, `prach`, with a 1.5 GHz core clock, a 200 MHz register
-clock, about 79,000 synthesized cells and 16 SRAMs.
+advance. It is one flat ASAP7 hard macro, `prach`, with a 200 MHz register clock, about 80,000
+synthesized cells and 16 SRAMs, in two speed grades with the same LEF: release 1.2 runs the core
+clock at 1.5 GHz, and release 1.3 at 1.6 GHz (625 ps).
 
-Release 1.2 adds one status bit, `LAST_EXCISION.held`, which tells the host whether the last
-excision pass screened against a held statistic, and reads `CAPABILITY.version` as 3. It was made
-in metal alone on release 1.1's routed layout, with the spare cells that release 1.1 placed: no
-cell was added, removed, resized or moved, and masks V7 to V9, M8 and M9 and every base layer are
-unchanged (`doc/eco.rst`). Release 1.1 added the held long-term statistic and the spares by ECO
-on release 1.0's layout.
+Release 1.3 is the 1.6 GHz grade (`prach_1g6`), a fresh implementation of release 1.2's function
+in the same outline, pins and top grid (`doc/grade_1g6.rst`). Its RTL differs from release 1.2's
+for timing alone: the report stage keeps nine copies of its valid bit, and each IFFT stage keeps
+its half and rotation selects in one register copy for every eight bits. Its scan chains are
+ordered by clock leaf after the tree, which halves the hold buffers, and M7 carries twice release
+1.2's straps west of the bands, which holds the drop under 3% at both bump alignments. Release
+1.2 added one status bit in metal alone on release 1.1's layout (`doc/eco.rst`).
 
-![Routed layout](doc/images/prach_layout.png)
+![Routed layout of the 1.6 GHz grade](doc/images/prach_1g6_layout.png)
 
-The picture shows the routed block of release 1.2 (run S7): the buffer row along the north edge,
-the two lane strips in the south half with their delay-line register files, and the profile
-memories in the east column. The second picture shows the spare clusters (blue) over the macros
-(grey), and in red the 13 spares that release 1.2 uses: three clusters beside the register file
-for the change, and one buffer near the combiner for the repair.
+The picture shows the routed 1.6 GHz grade (run S8): the buffer row along the north edge, the two
+lane strips in the south half with their delay-line register files, and the profile memories in
+the east column. Release 1.2's layout and the spares that it uses are below.
+
+![Routed layout of release 1.2](doc/images/prach_layout.png)
 
 ![Spares used by release 1.2](doc/images/prach_metal.png)
 
 ## Status
 
-Release 1.2 is **signed off**: its closing run S7, `make signoff SIGNOFF_FLAGS="--record -j 8"`
-from a clean checkout of commit `0ce91d8` with an empty build folder, gave `SIGNOFF PASS` with
-every own check passing (one listed miss, as in releases 1.0 and 1.1). `signoff/pending` is
-empty. `make ci` through `.ci/run` passed in a fresh clone with an empty `HOME` (2,525 s, runs/S7.rst). The `rtl` item that release 1.1 left open as a fault of the check (run M1) passes on release
-1.2.
+Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
+empty build folder, gave `SIGNOFF PASS prach_1g6` (29 passed; antenna, rebuilt, levels, faults and
+the first record not applicable), the drop with the shifted bump array passed, and every own check
+passed with no listed miss. Release 1.2's own sign-off (`make signoff-1.2`) and `make ci` run on the release 1.3 commit, and their outcome is added with the next commit. `signoff/pending` is empty.
 
-The figures of release 1.2 come from S7, those of release 1.1 from S6 and of release 1.0 from S5.
-`runs/` has the records (M1 to M6 and S7 for release 1.2) and the run table.
+The figures of release 1.3 come from S8 (runs/S8.rst), those of release 1.2 from S7. `runs/` has
+the records (G1 to G6 and S8 for the grade, P1 for the releases' sources) and the run table.
 
-| Target | Limit | Release 1.1 (S6, `6ce44a2`) | Release 1.2 (S7, `0ce91d8`) |
+| Target | Limit | Release 1.2, 1.5 GHz (S7, `0ce91d8`) | Release 1.3, 1.6 GHz (S8, `2e53824`) |
 |---|---|---|---|
-| Core clock setup | 1.5 GHz at SS, 5% OCV, 20 ps uncertainty | +30.4 ps (func SS), +481.1 ps (shift SS) | +29.7 ps (func SS, the same path; the input delays' reference register moved, run M6), +481.1 ps (shift SS) |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +9.5 ps worst (FF) | +9.5 ps worst (FF) |
-| Excision loop (`excision_loop`) | positive slack at SS and FF | setup +33.3 / +307.0 ps, hold +31.6 / +13.2 ps (SS / FF) | setup +33.2 / +306.9 ps, hold +31.6 / +13.3 ps (SS / FF), `runs/excision_loop_S7.rpt` |
-| Port registers | within 33 ps of the mean clock arrival | 9.4 ps | 9.4 ps |
-| Clock skew | sign-off: registers; own: every sink, at most 60 ps | 31.7 ps; own 34.9 ps | 31.7 ps; own 34.9 ps (the used spare flop judged) |
-| Clock-pin slew | at most 60 ps at TT | 28.8 ps | 28.8 ps |
-| Cells | about 80,000 (ceiling 160,000) | 78,797 synthesized, 93,851 placed | 78,670 synthesized, 93,851 placed (the same cells) |
-| Change | `frozen` | 2,567 cells added, 90 removed, 4 swapped to SLVT, 0 moved, 1,288 nets rerouted; placement, pins, pin order, outline, ports, clock tree kept | 0 cells added, removed, resized or moved; 38 nets rerouted; base layers, placement, pins, pin order, outline, ports, clock tree and V7, M8, V8, M9, V9 kept |
-| Masks that change | | all (new cells) | M1 to M7, V1 to V6 |
-| Spares used | | | 13 of 2,432 (12 for the change, 1 buffer for the repair) |
-| Outline | 3:2, die area at most 41,046 um2 | 247.590 x 165.780 um (41,045 um2), 68.0% | unchanged |
-| Router and DRC | no violation | 0 router markers; DRC clean on 335 of 425 windows | 0 router markers; DRC clean on 297 of 425 windows (9 draws), 40 of the 41 that the change touches; window 3,8 clean in the own window DRC |
+| Core clock setup | the grade's period at SS, 5% OCV, 20 ps uncertainty | +29.7 ps at 666.7 ps (func SS, `rpt_tready` to `head_data[1]`), +481.1 ps (shift SS) | +29.4 ps at 625 ps (func SS, `rpt_tready` to `head_data[22]`), +396.6 ps (shift SS); the worst path would sit at 595.6 ps (1.68 GHz) |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +9.5 ps worst (FF) | +7.7 ps worst (FF, both modes, combiner into a buffer SRAM's write data) |
+| Excision loop (`excision_loop`) | positive slack at SS and FF | setup +33.2 / +306.9 ps, hold +31.6 / +13.3 ps (SS / FF) | setup +39.8 / +278.2 ps, hold +32.3 / +12.1 ps (SS / FF), `runs/excision_loop_S8.rpt` |
+| Port registers | within 5% of the period of the mean clock arrival | 9.4 ps | 6.6 ps (SS, at most 31.25 ps) |
+| Clock skew and insertion | own: every sink, skew at most 60 ps | skew 31.7 ps; own 34.9 ps | core clock: 16,104 sinks with the 22 macro clock pins, insertion 234.8 to 269.3 ps (mean 249.2 ps), skew 34.4 ps (26.8 ps over registers alone); register clock skew 7.8 ps |
+| Clock-pin slew | at most 60 ps at TT | 28.8 ps | 24.4 ps |
+| Cells | about 80,000 (ceiling 160,000) | 78,670 synthesized, 93,851 placed | 82,319 synthesized, 93,422 placed |
+| SLVT share | at most 32% | 8.4% | 13.2% (12,339 cells; synthesis 10.8%) |
+| Hold buffers | by cause (SRAM pins, ports, scan, others) | 8,558 (46, 6, 4,396, 4,110) | 4,433 (40, 13, 660, 3,720), scan chains ordered by clock leaf (run G3) |
+| Drop-in | `frozen` against release 1.2; own views check | | pins, pin order, outline, ports, V8, M9, V9 unchanged; LEF equal to release 1.2's in size, pins and M7 to M9 |
+| Outline | 3:2, die area at most 41,046 um2 | 247.590 x 165.780 um (41,045 um2), 68.0% | the same outline, 68.1% |
+| Router and DRC | no violation | 0 router markers; DRC clean on the sign-off's windows | 0 router markers; DRC clean on the sign-off's default draw (258 rules) |
 | LVS | clean | no open or short | no open or short |
-| Static IR drop | 3% per rail at SS, bumps as 16 um pads at 50 um | 2.28% VDD, 2.50% VSS | 2.28% VDD, 2.50% VSS |
-| Throughput | `occasion_cycles * lanes` at most 264,765 | 131,072 x 2 = 262,144 | 131,072 x 2 = 262,144 |
-| Power | (no limit) | 157.8 mW at SS, an estimate | 157.8 mW at SS (leakage 3.57 mW), an estimate |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs; 99.8%, 99.7%, 100% and 95% | 11 runs; 99.8%, 99.7%, 100% and 90% |
-| Equivalence | final netlist equal to the synthesized netlist and to the RTL | `equiv` proved; `rtl` open (tool fault) | `equiv` and `rtl` pass; own proof of the routed netlist with the RTL exit 0 |
-| Own checks | all pass | all pass, one listed miss | all pass, one listed miss |
+| Static IR drop | 3% per rail at SS, bumps as 16 um pads at 50 um | 2.28% VDD, 2.50% VSS | stated bumps 2.19% VDD, 2.56% VSS; shifted by half a pitch 2.80% VDD, 2.21% VSS |
+| Throughput | `occasion_cycles * lanes` at most 264,765; occasion at most 82,740 ns | 131,072 x 2 = 262,144 | 131,072 x 2 = 262,144; 81,920 ns |
+| Power | (no limit) | 157.8 mW at SS, an estimate | 170.35 mW at SS on the grade's workload, an estimate |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs; 99.8%, 99.7%, 100% and 90% | 11 runs at 625 ps; 99.8%, 99.7%, 100% and 90% |
+| Equivalence | final netlist equal to the synthesized netlist and to the RTL | `equiv` and `rtl` pass; own proof exit 0 | `equiv` and `rtl` pass; own proof of the routed netlist with the RTL exit 0 |
+| Own checks | all pass | all pass, one listed miss | all pass, no listed miss (the grade's netlist starts at 61.6% of the core) |
 
-What was judged on less than the whole, or is listed as a miss:
+What was judged on less than the whole, or is a weak point:
 
-- DRC: the sign-off draws 85 of the die's 425 windows, and `--seed` draws others. The change
-  touches 41 windows (`scripts/eco_windows.py`). The default draw and seeds 17, 13, 11, 15, 14,
-  18, 21 and 8, all clean, checked 40 of them (`runs/DRC.rst`). Window 3,8, beside the north-west
-  buffer-row SRAM, was not drawn by any of 35 seeds, like 74 other windows mostly over the SRAMs;
-  the own window DRC (`make metal-drc-windows`: the platform's deck on a clip of both releases)
-  finds no marker added there. 90 windows of the die are unchecked by any completed draw of
-  releases 1.1 and 1.2 (listed in `runs/DRC.rst`).
-- `rtl` passes on release 1.2 where it failed on release 1.1, and run M1 showed that its outcome
-  on an untouched lane follows edits far from it, so the pass adds nothing about lane 1 to `equiv`
-  and the own proof. The own proof pairs registers by name, so its copy of the netlist gives the
-  spare flop the name of `last_held` (`tools/README.rst`).
-- The change moves 7 neighbouring nets and reaches M7, so 13 of the 18 metal and via masks change.
-  Two trials to keep M6 and M7 failed (run M5); holding the other nets fixed while routing was not
-  tried.
-- The bench catches `held` loading one cycle late only when a read lands in that cycle, and no
-  test covers a register port reset while `held` is 1 (tb/README.rst). Control mutant 100
-  (`pass_hold` loading at every beat of the last beam) survives and is argued undetectable there.
-- The own floorplan check lists one miss (`tests/misses`): the outline was frozen at RTL freeze
-  at 62% starting utilization, and the frozen core starts at 60.8% against 62 +- 1.
+- DRC: the sign-off draws 85 of the die's 425 windows, and the grade is a fresh layout, so the
+  other 340 windows of release 1.3 are unchecked by the sign-off. No further seeds were drawn for
+  the grade.
+- `rtl` proves 16,565 of 16,579 register next states of the grade, and the rest rests on 64
+  random runs of 20,000 cycles, as the check states.
+- Two hold buffers stand on branches of `rpt_tready` in front of two of the nine group gates of
+  the report stage. Hold at FF asks for them, since the port's minimum input delay is zero; the
+  plan wanted none on `rpt_tready`.
+- 3,720 hold buffers remain on flop-to-flop paths between clock leaves, mostly in the delay lines
+  and counters (run G3). Ordering the tree's clusters by those paths was not tried.
+- The drop at the shifted bump array rests on one draw of the bumps, with both arrays at a 50 um
+  pitch; other pitches or offsets were not judged. Power and drop are estimates, since the SRAM
+  power is a stated figure.
 - Timing through the SRAMs rests on the kit's single typical view of each macro and is an
-  estimate, as are the power and the IR drop.
-- The setup margin of the worst path moves with the choice of the input delays' reference
-  register whenever the clock tree gains a sink (runs M2 and M6).
+  estimate at every corner.
+- Release 1.2's list of weak points (its masks, DRC window 3,8, the `rtl` draw on lane 1, the bench
+  gaps on `held`, and the reference register of its input delays) stands in runs/S7.rst and
+  applies to release 1.2 alone; its floorplan miss (60.8% starting utilization) stays listed.
 
 ## Releases
 
-| Release | Commit | Figures from | How to build |
-|---|---|---|---|
-| 1.0 | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611` |
-| 1.1 | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa` |
-| 1.2 | `1df9e6b` (tag `v1.2` where tags are fetched); the next commit adds only this README's release line and the CI record | closing run S7 on `0ce91d8` (`runs/S7.rst`) | `make signoff` on this tree |
+| Release | Grade | Commit | Figures from | How to build and sign off |
+|---|---|---|---|---|
+| 1.0 | 1.5 GHz | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611`; in this tree `make release-1.1` rebuilds it from its RTL patch |
+| 1.1 | 1.5 GHz | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa`; in this tree `make release-1.1` |
+| 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; its own sign-off on release 1.3's commit is added with the next commit | `make signoff-1.2` on this tree |
+| 1.3 | 1.6 GHz | this commit (the next one adds the outcome of release 1.2's sign-off and CI on it) | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
 
-In this tree `make` builds release 1.2 as the chain of all three, each release from its own RTL,
-which `eco/release-1.*.rtl.patch` gives as a patch against the tree's `rtl/`: release 1.0's
-layout (`build/rel10`), release 1.1's ECO on it (`build/eco`), each held to the released DEF's
-checksum, then release 1.2's metal-only stages (`build/metal`). Each release's copy of the RTL
-(`build/rel10/src`, `build/eco/src`, `build/rel12/src`) is synthesized by the tree's synthesis and
-must give the netlist that the release was laid out from (`eco/release-netlists.sha256`; run P1).
-`model/` and `tb/` hold release 1.2's sources, and `rtl/` holds release 1.2's RTL with the timing
-changes of the 1.6 GHz grade (`doc/grade_1g6.rst`), which release 1.2's patch takes back out.
+In this tree every release builds from its own RTL, which `eco/release-1.*.rtl.patch` gives as a
+patch against the tree's `rtl/` (run P1): release 1.0's layout (`build/rel10`), release 1.1's ECO
+on it (`build/eco`), each held to the released DEF's checksum, then release 1.2's metal-only
+stages (`build/metal`, from `build/rel12`'s synthesis). Each release's copy of the RTL is
+synthesized by the tree's synthesis and must give the netlist that the release was laid out from
+(`eco/release-netlists.sha256`). `rtl/` holds release 1.3's RTL, `model/` and `tb/` the locked
+model and testbench of release 1.2, which release 1.3 passes at 625 ps. The 1.6 GHz grade is laid
+out in `build/1g6` with its own constraints (`constraints/func_1g6.sdc`, `shift_1g6.sdc`,
+generated from release 1.2's), settings (`flow/settings/grade_1g6.tcl`) and sign-off configuration
+(`signoff/prach_1g6.toml`), and takes its pins from release 1.0's layout.
 
 ## Building
 
 The project needs the installed tools named in `tools/README.rst` (synthesis, place and route,
 simulation and equivalence), OpenROAD and KLayout for pictures, the GDS merge and the own window
-DRC, Yosys for the ECO scripts' proofs, GNU patch, Verilator, and the machine's `signoff` command, which
-is the project's sign-off. The tool invocations live in `tools/`.
+DRC, Yosys for the ECO scripts' proofs, GNU patch, Verilator, and the machine's `signoff` command,
+which is the project's sign-off. The tool invocations live in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make finish` | Synthesis of the tree's RTL in `build/flow`, and a fresh layout of it through the GDS (not a release) |
+| `make grade-synth`, `make grade-place`, `make grade-finish` | The 1.6 GHz grade through synthesis, placement, or the GDS in `build/1g6` |
+| `make grade-views` | The grade's hand-off views in `build/1g6/views` (`doc/integration.rst`) |
+| `make grade-equivalence` | The grade's routed netlist against the tree's RTL |
+| `make grade-checks` | The own checks on the grade, its views against release 1.2's LEF (`doc/checks.rst`) |
+| `make grade-unit-timing` | The grade's synthesized netlist timed by unit (run G1) |
+| `make grade-bench`, `make grade-reset-sim`, `make grade-unit-control` | The testbench, the four-state reset simulation and the control unit testbench at 625 ps |
+| `make grade-hold-buffers` | The grade's hold buffers by cause |
+| `make grade-constraints`, `make grade-constraints-check` | Writes the grade's constraints from release 1.2's, or fails while they differ |
 | `make release-1.1` | Releases 1.0 and 1.1 rebuilt from their RTL patches in `eco/`, each checked against its checksums |
-| `make metal-finish` | Release 1.2: the spare patch, `metal_logic`, `metal_repair`, the final stage, the GDS and the frozen table in `build/metal` |
-| `make metal-views` | Release 1.2's hand-off views in `build/metal/views` (`doc/integration.rst`) |
+| `make metal-finish`, `make metal-views` | Release 1.2's metal-only stages, GDS, frozen table and views in `build/metal` |
 | `make release-1.2` | Release 1.2's chain at eight threads, its final DEF and netlist checked against `eco/release-1.2.sha256` |
-| `make metal-equivalence` | Release 1.2's routed netlist against its RTL (`build/rel12/src`) |
-| `make metal-checks` | The own checks on release 1.2 (`doc/checks.rst`) |
-| `make metal-drc-windows` | The own DRC of the touched windows that no sign-off draw reaches |
-| `make metal-frozen` | Copies the generated frozen table into `signoff/` |
-| `make release-patches` | Writes `eco/release-1.*.rtl.patch` from the release commits against the tree's `rtl/`; run it whenever `rtl/` changes |
-| `make release-patches-check` | Fails while a committed release patch is not what `make release-patches` writes |
-| `make bench` | The testbench in Verilator |
-| `make power-sources` | The chip's bump pads on the M9 straps, for the drop analysis |
-| `make metal-readme-pictures` | This README's pictures |
-| `make signoff` | Release 1.2 from an empty build folder, the whole sign-off (`signoff/prach_metal.toml`) and the own checks |
+| `make metal-equivalence`, `make metal-checks`, `make metal-drc-windows` | Release 1.2's own proof, own checks and own window DRC |
+| `make release-patches`, `make release-patches-check` | Writes `eco/release-1.*.rtl.patch` from the release commits against the tree's `rtl/`, or fails while one is stale |
+| `make bench` | The testbench in Verilator at release 1.2's period |
+| `make power-sources` | The chip's bump pads on the M9 straps, at both alignments, for the drop analysis |
+| `make signoff` | The 1.6 GHz grade from an empty build folder (release 1.2's layout first, as its frozen start and reference LEF), the whole sign-off (`signoff/prach_1g6.toml`), the drop with the shifted bumps (`-D bumps=_shifted --only power,ir`) and the own checks |
+| `make signoff-1.2` | Release 1.2 from an empty build folder, its whole sign-off (`signoff/prach_metal.toml`) and its own checks |
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/prach_metal.toml --only lock,design,bench,coverage,mutants`, the
-chain of releases 1.0, 1.1 and 1.2 through the GDS and the hand-off views, `signoff run --early`
-on the placed DEF, the sign-off's layout, timing and `frozen` checks on the routed design, the
-equivalence check and its self-test on release 1.2's netlist, and the floorplan, cell, view and
-self-test checks of our own.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both configurations (the grade's
+at 625 ps), the chain of releases 1.0 to 1.2 and the grade through the GDS and the hand-off views,
+`signoff run --early` on each placed DEF, the sign-off's layout, timing and `frozen` checks on
+both routed designs, the own equivalence proof and its self-test on both, the floorplan, cell,
+view and self-test checks of our own, and the checks that the grade's constraints and the release
+patches are current.
 
 ## Documents
 
 - `doc/specification.rst`: the design, number formats, memories, schedules, floorplan, power grid, clocking and spare cells
 - `doc/interface.rst`: ports, registers, reports and what happens when requests meet
+- `doc/grade_1g6.rst`: the 1.6 GHz grade, its constraints and what closes it
 - `doc/eco.rst`: how releases 1.1 and 1.2 are made on the earlier layouts
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for the chip team
