@@ -589,6 +589,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.1% of the core
      - 93,422 (82,319 synthesized)
      - SIGNOFF PASS prach_1g6, every own check passes (runs/S8.rst)
+   * - S9
+     - 2026-12-24
+     - make signoff-1.2 from a clean checkout of 09e59b1 (release 1.3's commit)
+     - +29.7
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 68.0% of the core
+     - 93,851 (78,670 synthesized)
+     - SIGNOFF PASS prach_metal, record equal to S7, every own check passes (runs/S9.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
