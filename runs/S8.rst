@@ -81,3 +81,14 @@ and views (39 items, the LEF equal to release 1.2's in size, pins and M7 to M9).
 
 The sign-off's DRC ran its 258 rules on its default draw of 85 of the die's 425 windows, all clean.
 No further seeds were drawn for the grade, so 340 windows are unchecked by the sign-off.
+
+CI
+--
+
+``make ci`` through ``.ci/run`` in a fresh clone of ``09e59b1`` with an empty ``HOME`` ran every
+stage and stopped after 4,801 s at the grade's floorplan self-test: the case that moves
+``ing_tvalid`` to the south edge matched only pins written as PLACED, and the grade's pins are
+FIXED, placed from the released layout, so the case changed nothing and the self-test failed as
+it must. The case now moves a pin in either state (``eaad627``); on the grade it then makes the
+floorplan check fail on ``ingest pins``, and every other self-test case of the grade fails as
+expected. The CI run on ``eaad627``: @CI_B@.

@@ -32,10 +32,10 @@ Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
 empty build folder, gave `SIGNOFF PASS prach_1g6` (29 passed; antenna, rebuilt, levels, faults and
 the first record not applicable), the drop with the shifted bump array passed, and every own check
-passed with no listed miss. Release 1.2's own sign-off (`make signoff-1.2`) and `make ci` run on the release 1.3 commit, and their outcome is added with the next commit. `signoff/pending` is empty.
+passed with no listed miss. Release 1.2 still gives `SIGNOFF PASS prach_metal` (31 passed, its `record` equal to S7's, the final DEF equal to S7's) under its own configuration from a clean checkout of release 1.3's commit `09e59b1` (run S9, `make signoff-1.2`), with every own check passing. `make ci` through `.ci/run` in a fresh clone of `09e59b1` with an empty `HOME` stopped at a self-test case that did not move the grade's fixed pins; the case was mended in `eaad627`, and its CI run is recorded in runs/S8.rst. `signoff/pending` is empty.
 
 The figures of release 1.3 come from S8 (runs/S8.rst), those of release 1.2 from S7. `runs/` has
-the records (G1 to G6 and S8 for the grade, P1 for the releases' sources) and the run table.
+the records (G1 to G6 and S8 for the grade, S9 for release 1.2 on release 1.3's commit, P1 for the releases' sources) and the run table.
 
 | Target | Limit | Release 1.2, 1.5 GHz (S7, `0ce91d8`) | Release 1.3, 1.6 GHz (S8, `2e53824`) |
 |---|---|---|---|
@@ -86,8 +86,8 @@ What was judged on less than the whole, or is a weak point:
 |---|---|---|---|---|
 | 1.0 | 1.5 GHz | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611`; in this tree `make release-1.1` rebuilds it from its RTL patch |
 | 1.1 | 1.5 GHz | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa`; in this tree `make release-1.1` |
-| 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; its own sign-off on release 1.3's commit is added with the next commit | `make signoff-1.2` on this tree |
-| 1.3 | 1.6 GHz | this commit (the next one adds the outcome of release 1.2's sign-off and CI on it) | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
+| 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; `SIGNOFF PASS` again on `09e59b1` (run S9) | `make signoff-1.2` on this tree |
+| 1.3 | 1.6 GHz | `eaad627` (tag `v1.3` where tags are fetched); it differs from `2e53824` and `09e59b1` only in documents, records and one self-test case | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
 
 In this tree every release builds from its own RTL, which `eco/release-1.*.rtl.patch` gives as a
 patch against the tree's `rtl/` (run P1): release 1.0's layout (`build/rel10`), release 1.1's ECO
