@@ -91,4 +91,4 @@ stage and stopped after 4,801 s at the grade's floorplan self-test: the case tha
 FIXED, placed from the released layout, so the case changed nothing and the self-test failed as
 it must. The case now moves a pin in either state (``eaad627``); on the grade it then makes the
 floorplan check fail on ``ingest pins``, and every other self-test case of the grade fails as
-expected. The CI run on ``eaad627``: @CI_B@.
+expected. The CI run on ``eaad627`` (fresh clone, empty ``HOME``) passed in 5,215 s.

@@ -32,7 +32,7 @@ Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
 empty build folder, gave `SIGNOFF PASS prach_1g6` (29 passed; antenna, rebuilt, levels, faults and
 the first record not applicable), the drop with the shifted bump array passed, and every own check
-passed with no listed miss. Release 1.2 still gives `SIGNOFF PASS prach_metal` (31 passed, its `record` equal to S7's, the final DEF equal to S7's) under its own configuration from a clean checkout of release 1.3's commit `09e59b1` (run S9, `make signoff-1.2`), with every own check passing. `make ci` through `.ci/run` in a fresh clone of `09e59b1` with an empty `HOME` stopped at a self-test case that did not move the grade's fixed pins; the case was mended in `eaad627`, and its CI run is recorded in runs/S8.rst. `signoff/pending` is empty.
+passed with no listed miss. Release 1.2 still gives `SIGNOFF PASS prach_metal` (31 passed, its `record` equal to S7's, the final DEF equal to S7's) under its own configuration from a clean checkout of release 1.3's commit `09e59b1` (run S9, `make signoff-1.2`), with every own check passing. `make ci` through `.ci/run` passed in a fresh clone of `eaad627` with an empty `HOME` (5,215 s); the run before it, on `09e59b1`, stopped at a self-test case that did not move the grade's fixed pins, mended in `eaad627` (runs/S8.rst). `signoff/pending` is empty.
 
 The figures of release 1.3 come from S8 (runs/S8.rst), those of release 1.2 from S7. `runs/` has
 the records (G1 to G6 and S8 for the grade, S9 for release 1.2 on release 1.3's commit, P1 for the releases' sources) and the run table.
