@@ -96,3 +96,8 @@ max = 176511
 figure = "bench_lanes"
 min = 1
 max = 1
+
+# the outline fixed at RTL freeze from 62% starting utilization at 3:2 (die 214.380 x 143.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 30794
