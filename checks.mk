@@ -180,6 +180,9 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	scripts/apply_case.sh tests/cases/views_band_blocked.sed $(VIEWS)/prach.lef $(SELFTEST)/views/band_blocked.lef
 	$(EXPECT_FAILURE) 'FAIL  M7 bands free in the LEF' $(check_views) --corners SS \
 	  --port-timing '$(SELFTEST)/views/good/port_timing_{corner}.txt' --lef $(SELFTEST)/views/band_blocked.lef
+	scripts/apply_case.sh tests/cases/views_m8_open.sed $(VIEWS)/prach.lef $(SELFTEST)/views/m8_open.lef
+	$(EXPECT_FAILURE) 'FAIL  LEF M8 obstructions over the GDS' $(check_views) --corners SS \
+	  --port-timing '$(SELFTEST)/views/good/port_timing_{corner}.txt' --lef $(SELFTEST)/views/m8_open.lef
 	$(if $(REFERENCE_LEF),scripts/apply_case.sh tests/cases/views_reference_moved_pin.sed $(REFERENCE_LEF) \
 	  $(SELFTEST)/views/reference_moved_pin.lef)
 	$(if $(REFERENCE_LEF),$(EXPECT_FAILURE) 'FAIL  LEF pins against the reference' $(check_views) --corners SS \

@@ -76,7 +76,8 @@ Checks
    * - ``check-views``
      - hand-off views in ``build/flow/views``, final DEF, netlist, database and parasitics
      - LEF size and pins against the DEF, the bands free of M7 obstruction and the rest of M7
-       blocked, GDS outline and pin labels against the LEF, netlist, SPEF and SDC views against
+       blocked, the GDS's M8 metal under the LEF's M8 obstructions, the power pins on M9, GDS
+       outline and pin labels against the LEF, netlist, SPEF and SDC views against
        their sources, Liberty pins at SS, TT and FF against the LEF, and each corner's port arcs
        against flat port timing of the routed block (see below)
      - Every figure equal, and each arc within 5 ps of the flat timing
@@ -194,6 +195,9 @@ of the flow's output under ``build/checks/selftest``, so they follow the current
    * - ``views_band_blocked.sed``
      - An M7 obstruction across the whole block added to the LEF view
      - ``M7 bands free in the LEF``
+   * - ``views_m8_open.sed``
+     - The LEF view's M8 obstructions removed
+     - ``LEF M8 obstructions over the GDS's M8``
    * - ``views_driven_clock.sed``
      - A ``BUFx4`` driving both clock ports in the flat timing at SS
      - ``port arcs SS ingest``

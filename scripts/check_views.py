@@ -338,7 +338,7 @@ def read_port_timing(path):
 GDS_READER = r"""
 import json, sys
 import klayout.db as db
-path, outline, labels = sys.argv[1], sys.argv[2], json.loads(sys.argv[3])
+path, outline, labels, metal = sys.argv[1], sys.argv[2], json.loads(sys.argv[3]), json.loads(sys.argv[4])
 layout = db.Layout()
 layout.read(path)
 tops = layout.top_cells()
@@ -352,6 +352,13 @@ if len(tops) == 1:
     result["outline"] = [] if index is None else [
         [shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top]
         for shape in top.shapes(index).each()]
+    result["metal"] = {}
+    for name, spec in metal.items():
+        layer, datatype = (int(value) for value in spec.split("/"))
+        index = layout.find_layer(layer, datatype)
+        shapes = [] if index is None else top.begin_shapes_rec(index)
+        result["metal"][name] = [[box.left, box.bottom, box.right, box.top] for box in
+                                 (found.shape().bbox().transformed(found.trans()) for found in shapes)]
     result["labels"] = []
     for name, spec in labels.items():
         layer, datatype = (int(value) for value in spec.split("/"))
@@ -372,7 +379,7 @@ def layer_map(path):
             re.findall(r"'([A-Za-z0-9_.]+) : (\d+)/(\d+)'", text)}
 
 
-def check_gds(results, path, settings, macro, size, lef_pins):
+def check_gds(results, path, settings, macro, size, lef_pins, lef_path):
     if not os.environ.get("PYTHON_EXE"):
         raise support.ReadError("PYTHON_EXE is not set, so the GDS cannot be read")
     layers = layer_map(os.path.join(settings["platform"], "KLayout", "asap7.lyt"))
@@ -380,7 +387,8 @@ def check_gds(results, path, settings, macro, size, lef_pins):
         raise support.ReadError("the KLayout layer map has no DIEAREA layer")
     labels = {name[:-len(".LABEL")]: spec for name, spec in layers.items() if name.endswith(".LABEL")}
     finished = subprocess.run([os.environ["PYTHON_EXE"], "-c", GDS_READER, path, layers["DIEAREA"],
-                               json.dumps(labels)], capture_output=True, text=True, timeout=600)
+                               json.dumps(labels), json.dumps({"M8": layers.get("M8", "")})],
+                              capture_output=True, text=True, timeout=600)
     if finished.returncode:
         raise support.ReadError(f"GDS reader: {finished.stderr.strip()[-400:]}")
     gds = json.loads(finished.stdout)
@@ -397,6 +405,18 @@ def check_gds(results, path, settings, macro, size, lef_pins):
                   f"{layers['DIEAREA']} holds {', '.join(str(box) for box in outline) or 'nothing'}, "
                   f"LEF {expected} nm")
     results.judge(nm(gds["bbox"]) == expected, "GDS within its outline", f"bounding box {nm(gds['bbox'])} nm")
+
+    # The chip routes nothing over the block on M8, and only an obstruction tells its router so.
+    if not layers.get("M8"):
+        raise support.ReadError("the KLayout layer map has no M8 layer")
+    metal = sorted({nm(box) for box in gds["metal"]["M8"]})
+    obstructions = lef_obstructions(lef_path, macro).get("M8", [])
+    uncovered = [box for box in metal
+                 if union_area([clipped(cover, box) for cover in obstructions if overlap_area(cover, box)])
+                 < overlap_area(box, box)]
+    results.judge(bool(metal) and bool(obstructions) and not uncovered, "LEF M8 obstructions over the GDS's M8",
+                  f"{len(metal)} M8 shapes in the GDS, {len(obstructions)} M8 obstructions, "
+                  f"{len(uncovered)} shapes not covered {uncovered[:4]}")
 
     found = {}
     for text, layer, x, y in gds["labels"]:
@@ -684,7 +704,7 @@ def main(results):
     if arguments.reference_lef:
         results.note("reference", arguments.reference_lef)
         check_reference(results, lef_path, arguments.reference_lef, macro)
-    check_gds(results, gds_path, settings, macro, size, lef_pins)
+    check_gds(results, gds_path, settings, macro, size, lef_pins, lef_path)
     check_text_views(results, arguments.views, macro, arguments.corners, arguments.netlist,
                      arguments.sdc_func, arguments.sdc_shift, master)
 
