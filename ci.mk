@@ -15,6 +15,16 @@ CI_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions,froz
 bench:
 	scripts/run_bench.sh
 
+# the unit testbenches in Verilator: the control units, the front end, the model, the lane, the
+# power stage's Booth coders and squarer, and the report path under a core reset
+UNIT_BENCHES := control front model lane booth report_reset
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	tests/unit/run_$*.sh
+
 # sources only: the lock, the design description, the bench, coverage and mutants, on the tree's
 # RTL at the grade's period, on release 1.2's RTL, which its design file names in its patched
 # copy, and on the derivative's one lane
@@ -54,7 +64,7 @@ ci-equivalence: ci-flow
 	$(MAKE) grade-equivalence grade-equivalence-selftest
 	$(MAKE) metal-equivalence metal-equivalence-selftest
 
-ci: ci-bench ci-early ci-layout ci-equivalence ci-checks
+ci: ci-bench unit ci-early ci-layout ci-equivalence ci-checks
 
 # The grade from a clean build folder: release 1.2's layout and views first (the frozen start
 # and the reference LEF), then the grade, its whole sign-off, the drop with the shifted bump

@@ -149,7 +149,8 @@ which they arrived. Within one occasion the order of detection reports is free.
      - Threshold ``T = THR * K``
 
 ``rpt_tdata`` and ``rpt_tlast`` hold while ``rpt_tvalid`` is high and ``rpt_tready`` low.
-``rpt_tvalid`` is low while the core is in reset. No report is dropped under backpressure: a
+``rpt_tvalid`` is low while the core is in reset, from the third ``core_clk`` edge after
+``core_rst_n`` falls (see Resets). No report is dropped under backpressure: a
 stalled report stream stops the lanes.
 
 Register port
@@ -302,6 +303,19 @@ A reset of one domain alone clears that domain. While the core is in reset ``ing
 profiles and every occasion in progress are lost, and the first occasion after the reset writes the
 statistic without blending. While the register port is in reset ``reg_ack`` is low. A core reset
 does not disturb the register port, and a register port reset does not disturb the core.
+
+A core reset reaches the report stream at the third rising edge of ``core_clk`` after
+``core_rst_n`` falls, since the synchronizer asserts at once and the reset then passes two reset
+tree stages. Up to that edge the stream runs on, so up to three reports can still be transferred.
+From that edge ``rpt_tvalid`` is low, while ``rpt_tdata`` keeps its last value, since datapath
+registers have no reset.
+
+Every report that the block holds when a core reset takes effect is discarded: the reports in the
+report FIFO and the output stage, the one being offered included, and the detections and summary
+of an occasion still being searched. No report from before the reset is sent after it. An occasion
+whose first reports were transferred before the reset therefore never sends its summary, and the
+host should drop the reports received since the last ``tlast``. After the reset ``rpt_tvalid``
+stays low until the first report of the first occasion that starts after the reset.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -22,3 +22,20 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The power stage's Booth coder, which the top-level bench cannot drive far enough: digit 5 of the
+# coder of X'_Q loses one term of its 'two' bit. The unit bench of the coder and the squarer
+# catches it.
+[[fault]]
+name = "booth_digit5"
+patch = "tests/faults/booth_digit5.patch"
+command = "make unit-booth"
+says = "FAIL booth_tb"
+
+# The report FIFO's read pointer without its reset, so reports from before a core reset are sent
+# after it. The unit bench of the report path under a core reset catches it.
+[[fault]]
+name = "fifo_reset"
+patch = "tests/faults/fifo_reset.patch"
+command = "make unit-report_reset"
+says = "FAIL report_reset_tb"
