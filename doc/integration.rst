@@ -8,45 +8,56 @@ north-south bands, and power enters through M9 straps. The outline, macro placem
 clock structure are described in the specification (Floorplan, Power grid, and Clock tree, clock
 gating and scan), and what the ports and registers do in the interface specification.
 
-One-lane derivative (in progress)
----------------------------------
+Release 1.4, the one-lane derivative
+------------------------------------
 
-The derivative ``prach_1lane`` is the block with one correlation lane at 1.5 GHz, for radio units
+Release 1.4 is ``prach_1lane``, the block with one correlation lane at 1.5 GHz, for radio units
 whose PRACH period leaves about 175 us for an occasion. It is not a drop-in for releases 1.0 to
-1.3: its outline, pins, throughput and Liberty differ. The function and the register map are the
-same, and ``CAPABILITY`` reads version 3 with one lane, so software tells the two apart by that
-field. The derivative is work in progress toward release 1.4, not a release. The figures below
-come from its first full pass (run D2), whose layout a clean checkout rebuilt byte for byte and
-signed off (run D3, ``SIGNOFF PASS prach_1lane``).
+1.3: its outline, pins, throughput and Liberty differ. The function, the register map and the
+report format are the same, and ``CAPABILITY`` reads version 3 with a lane count of one, so
+software tells it from the two-lane releases by that field alone. The figures below come from
+the derivative's whole sign-off from a clean checkout (run D3), whose layout is byte for byte
+that of its first full pass (run D2).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Derivative against release 1.2
-   * - Function, registers, ports
-     - The same ports and register map. ``CAPABILITY`` reports one lane. An occasion of 16 beams
-       against 64 roots takes 262,144 cycles (174.8 us at 1.5 GHz), twice release 1.2's
+     - Release 1.4 against releases 1.2 and 1.3
+   * - Function, registers, reports
+     - The same ports, register map, report format and reset behaviour. ``CAPABILITY`` reads
+       version 3 with one lane
+   * - Throughput
+     - An occasion of 16 beams against 64 roots takes 262,143 cycles (174.8 us at 1.5 GHz),
+       twice release 1.2's, against the derivative's goal of 176.5 us
    * - Outline
-     - Die 214.380 x 143.640 um (30,793.5 um2), core 212.220 x 141.480 um, against 247.590 x 165.780 um
+     - Die 214.380 x 143.640 um (30,793.5 um2), core 212.220 x 141.480 um, against 247.590 x
+       165.780 um
    * - Pins
-     - The same edges. The ingest pins stand in one group of about 5 um, in port order, 26 to 48
-       um above the core's south edge on the west edge; the report pins on the east edge 57.5 to
-       99.5 um above it; the register port, clocks, resets and scan on the south edge as in the
-       block
+     - The same edges and names. The ingest pins stand in one group of about 5 um, in port
+       order, 26 to 48 um above the core's south edge on the west edge; the report pins on the
+       east edge 57.5 to 99.5 um above it; the register port, clocks, resets and scan on the
+       south edge. Every position must be taken from release 1.4's own LEF
    * - M7 bands
      - Four bands of 17.92 um from x 130.52 um on the die, each gap holding one VDD and one VSS
        pair (see M7 bands)
+   * - Liberty
+     - Written from the derivative's own layout at SS, TT and FF with release 1.2's constraints,
+       so the port budgets are the same absolute times (270 ps, 365 ps, 2.0 ns), while every
+       arc is the derivative's own
    * - Memories
-     - 12 SRAMs: the coherent buffer's six and the statistics memory (``fakeram_256x128``), the mask
-       memory, and one lane's three register files and profile memory
+     - 12 SRAMs: the coherent buffer's six and the statistics memory (``fakeram_256x128``), the
+       mask memory, and one lane's three register files and profile memory
    * - Power
-     - 97.2 mW on the workload at SS, an estimate (release 1.2: 157.8 mW)
+     - 97.24 mW on the workload at SS, an estimate (run D3; release 1.2: 157.8 mW)
    * - Static drop
-     - Judged with the chip's bump array as stated and shifted by half a pitch, with bump sources
-       written from the derivative's own M9 straps (15 VDD and 12 VSS sites as stated)
+     - With the chip's bump array as stated, 1.74% on VDD and 2.17% on VSS; shifted by half a
+       pitch, 2.55% on VDD (at the 32x46 register file) and 1.86% on VSS (run D3). The bump
+       sources are written from the derivative's own M9 straps (15 VDD and 12 VSS sites as
+       stated)
    * - Views
-     - ``make derivative-views`` into ``build/1lane/views``, with the files below
+     - ``make derivative-views`` into ``build/1lane/views``, with the files below, held to each
+       other and to the routed database by the own views check (``make derivative-checks``)
 
 Release 1.3, the 1.6 GHz grade
 ------------------------------
@@ -190,7 +201,8 @@ clock-to-output.
    * - LEF
      - ``prach.lef``
      - Abstract with the signal pins, VDD and VSS as M9 straps, and obstructions. M7 is blocked
-       over the whole die except in the four bands (see M7 bands)
+       over the whole die except in the four bands (see M7 bands), and M8 over the block's
+       horizontal mesh
    * - Liberty
      - ``prach_SS.lib``, ``prach_TT.lib``, ``prach_FF.lib``
      - Timing models of function mode, written from ``prach_undriven_<corner>.sdc``, the

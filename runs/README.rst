@@ -655,6 +655,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.1% of the core
      - 56,257 (47,816 synthesized)
      - SIGNOFF PASS prach_1lane, first record written, every own check passes (runs/D3.rst)
+   * - U1
+     - 2026-12-25
+     - Unit benches of the Booth coders and of the report path under reset
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Both pass and fail on their planted faults; faults check 2 of 2 (runs/U1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
