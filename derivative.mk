@@ -10,7 +10,7 @@ DERIVATIVE_MAKE = $(MAKE) BUILD=$(DERIVATIVE_BUILD) DESIGN_FILE=$(DERIVATIVE_DES
 	derivative-finish derivative-views derivative-picture derivative-readme-picture \
 	derivative-equivalence derivative-equivalence-selftest derivative-unit-timing \
 	derivative-power-sources derivative-power-sources-check derivative-bench derivative-reset-sim derivative-checks \
-	derivative-checks-selftest derivative-floorplan-selftest derivative-hold-buffers
+	derivative-checks-selftest derivative-floorplan-selftest derivative-hold-buffers derivative-hold-hops
 
 # any flow target in the derivative's folder
 derivative-synth derivative-floorplan derivative-place derivative-cts derivative-route \
@@ -84,3 +84,19 @@ derivative-floorplan-selftest: $(DERIVATIVE_BUILD)/detail_place.def
 derivative-hold-buffers:
 	@mkdir -p build/reports-1lane
 	python3 scripts/hold_buffers.py $(DERIVATIVE_BUILD)/final.def --out build/reports-1lane/hold_buffers.txt
+
+# where the hold buffers sit: every chain timed at FF and SS in both modes, and sorted by hop,
+# unit and cause (run H1)
+HOLD_HOPS := build/reports-1lane/hold_hops
+derivative-hold-hops: $(DERIVATIVE_BUILD)/final.def $(DERIVATIVE_BUILD)/final.spef
+	@mkdir -p $(HOLD_HOPS)
+	python3 scripts/hold_buffers.py $(DERIVATIVE_BUILD)/final.def --out $(HOLD_HOPS)/hold_buffers.txt
+	for corner in FF SS; do for mode in func shift; do \
+	  HOLD_DEF=$(DERIVATIVE_BUILD)/final.def HOLD_SPEF=$(DERIVATIVE_BUILD)/final.spef HOLD_CORNER=$$corner \
+	  HOLD_SDC=constraints/$$mode.sdc HOLD_OUT=$(HOLD_HOPS)/$${mode}_$$corner.tsv scripts/layout_check.sh \
+	  $(HOLD_HOPS)/$${mode}_$$corner.log $(check_layout) scripts/hold_hops.tcl || exit 1; done; done
+	python3 scripts/hold_hops.py $(HOLD_HOPS)/func_FF.tsv --buffers-report $(HOLD_HOPS)/hold_buffers.txt \
+	  --also func_SS=$(HOLD_HOPS)/func_SS.tsv --also shift_FF=$(HOLD_HOPS)/shift_FF.tsv \
+	  --also shift_SS=$(HOLD_HOPS)/shift_SS.tsv \
+	  $(foreach stage,cts global_route eco_hold eco_hold_final,--stage $(stage)=$(DERIVATIVE_BUILD)/$(stage).def) \
+	  --out $(HOLD_HOPS)/hold_hops.txt

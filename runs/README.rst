@@ -666,6 +666,17 @@ each lane count have a page of their own (Cells for each lane count).
      -
      -
      - Both pass and fail on their planted faults; faults check 2 of 2 (runs/U1.rst)
+   * - H1
+     - 2026-12-25
+     - Hold buffers of the derivative read on D3's routed layout
+     -
+     -
+     - +9.8
+     -
+     -
+     -
+     - 56,257
+     - 3,697 buffers (SRAM pins 314, ports 9, scan 477, others 2,897); FF needs 1,479, mostly into memories (runs/H1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

@@ -36,7 +36,7 @@ def read_def(path):
                 continue
             if section == "components" and text.startswith("- "):
                 fields = text.split()
-                masters[fields[1]] = fields[2]
+                masters[fields[1].replace("\\", "")] = fields[2]
             elif section == "nets":
                 entry.append(text)
                 if text.endswith(";"):
