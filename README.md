@@ -16,15 +16,15 @@ ordered by clock leaf after the tree, which halves the hold buffers, and M7 carr
 1.2's straps west of the bands, which holds the drop under 3% at both bump alignments. Release
 1.2 added one status bit in metal alone on release 1.1's layout (`doc/eco.rst`).
 
-A one-lane derivative (`prach_1lane`) is in progress toward release 1.4: the tree's RTL with one
-correlation lane (`PRACH_LANES=1` in its design file), 12 SRAMs, at 1.5 GHz in its own outline of
-214.380 x 143.640 um, for radio units whose PRACH period leaves about 175 us for an occasion
-(specification, section "One-lane derivative"). It is work in progress and not a release. Its
-first whole sign-off from a clean checkout passed (run D3).
+Release 1.4 is the one-lane derivative (`prach_1lane`): the tree's RTL with one correlation lane
+(`PRACH_LANES=1` in its design file), 12 SRAMs, at 1.5 GHz in its own outline of 214.380 x 143.640
+um, for radio units whose PRACH period leaves about 175 us for an occasion (specification, section
+"One-lane derivative"). It keeps the function, register map and report format, and is not a
+drop-in for releases 1.0 to 1.3 (`doc/integration.rst`).
 
 ![Routed layout of the one-lane derivative](doc/images/prach_1lane_layout.png)
 
-The picture shows the one-lane derivative's first full pass (run D2): the buffer row along the
+The picture shows release 1.4's layout (runs D2 and D3, byte for byte the same): the buffer row along the
 north edge, the lane along the south band with its three register files on the south edge, the
 profile memory east of the row, and the four M7 bands in the east (shaded).
 
@@ -39,6 +39,10 @@ the east column. Release 1.2's layout and the spares that it uses are below.
 ![Spares used by release 1.2](doc/images/prach_metal.png)
 
 ## Status
+
+Release 1.4, the one-lane derivative, is closed against its locked limits on the layout of runs
+D2 and D3 (`SIGNOFF PASS prach_1lane` from a clean checkout, D3), with its closing run on the
+release commit as described in its section below.
 
 Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
@@ -59,7 +63,7 @@ the records (G1 to G6 and S8 for the grade, S9 for release 1.2 on release 1.3's 
 | Clock-pin slew | at most 60 ps at TT | 28.8 ps | 24.4 ps |
 | Cells | about 80,000 (ceiling 160,000) | 78,670 synthesized, 93,851 placed | 82,319 synthesized, 93,422 placed |
 | SLVT share | at most 32% | 8.4% | 13.2% (12,339 cells; synthesis 10.8%) |
-| Hold buffers | by cause (SRAM pins, ports, scan, others) | 8,558 (46, 6, 4,396, 4,110) | 4,433 (40, 13, 660, 3,720), scan chains ordered by clock leaf (run G3) |
+| Hold buffers | by cause (SRAM pins, ports, scan, others) | 8,558 (268, 6, 4,396, 3,888) | 4,433 (306, 13, 660, 3,454), scan chains ordered by clock leaf (run G3) |
 | Drop-in | `frozen` against release 1.2; own views check | | pins, pin order, outline, ports, V8, M9, V9 unchanged; LEF equal to release 1.2's in size, pins and M7 to M9 |
 | Outline | 3:2, die area at most 41,046 um2 | 247.590 x 165.780 um (41,045 um2), 68.0% | the same outline, 68.1% |
 | Router and DRC | no violation | 0 router markers; DRC clean on the sign-off's windows | 0 router markers; DRC clean on the sign-off's default draw (258 rules) |
@@ -82,8 +86,9 @@ What was judged on less than the whole, or is a weak point:
 - Two hold buffers stand on branches of `rpt_tready` in front of two of the nine group gates of
   the report stage. Hold at FF asks for them, since the port's minimum input delay is zero; the
   plan wanted none on `rpt_tready`.
-- 3,720 hold buffers remain on flop-to-flop paths between clock leaves, mostly in the delay lines
-  and counters (run G3). Ordering the tree's clusters by those paths was not tried.
+- 3,454 hold buffers of release 1.3 are counted as others, on paths between clock leaves, mostly
+  in the delay lines and counters (run G3). Ordering the tree's clusters by those paths was not
+  tried.
 - The drop at the shifted bump array rests on one draw of the bumps, with both arrays at a 50 um
   pitch; other pitches or offsets were not judged. Power and drop are estimates, since the SRAM
   power is a stated figure.
@@ -93,110 +98,74 @@ What was judged on less than the whole, or is a weak point:
   gaps on `held`, and the reference register of its input delays) stands in runs/S7.rst and
   applies to release 1.2 alone; its floorplan miss (60.8% starting utilization) stays listed.
 
-### One-lane derivative, work in progress
+### Release 1.4, the one-lane derivative
 
-The derivative `prach_1lane` has had its first synthesis (run D1), a review of its plan before the
-first layout run (DL-1 to DL-7 in `doc/design_review.rst`), the testbench at one lane (runs B1 and
-B2), and a first full pass to GDS. Its first whole sign-off (run D2, on the working tree) gave
-**SIGNOFF FAIL** with 28 checks passed and one failed, `record`, a bookkeeping check, since
-`runs/signoff.csv` held no row for the derivative. That run also read a testbench from before B1
-was committed. The run that stands is D3: `make signoff-1lane SIGNOFF_FLAGS="--record -j 8"` from
-a clean checkout of `a64cd61` gave **`SIGNOFF PASS prach_1lane`** (27 passed; lock, frozen,
-antenna, rebuilt, levels, faults and the first record not applicable), the shifted drop passed,
-and every own check passed. Its layout is D2's byte for byte (final DEF `3a452756...`). The
-derivative is still work in progress: it has no locked die-area goal yet, its testbench returns to
-the locked set before closure, and closure with release 1.4 is a separate job.
+Release 1.4 is closed against its locked limits, which now hold its die-area goal (at most 30,794
+um2) and the testbench. Its layout is that of runs D2 and D3 (final DEF `3a452756...`), unchanged
+in this release: D3, `make signoff-1lane SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of
+`a64cd61`, gave **`SIGNOFF PASS prach_1lane`** with every own check passing. The closing run is
+the same command in a clean clone of the release commit beside the project folder, so that `lock`
+is judged, followed by `signoff run signoff/prach_1lane.toml --release` on its build; its record
+is kept in `runs/` with its run id.
 
-| Figure | Limit | Derivative (runs D2 and D3, the same layout, unless named) |
+| Figure | Limit | Release 1.4 (runs D2 and D3, the same layout, unless named) |
 |---|---|---|
 | Synthesized cells | estimate 51,000, ceiling 102,000 | 47,816 with 12 macros (D1); 56,257 after routing |
-| Outline | 3:2, the specification's rule | core 212.220 x 141.480 um (3,930 sites, 524 rows), die 214.380 x 143.640 um (30,793.5 um2) |
-| Standard-cell and macro LEF area, starting utilization | | 7,315.1 and 11,238.5 um2, 61.8% (D1) |
+| Outline | 3:2, the specification's rule; die area at most 30,794 um2 | core 212.220 x 141.480 um (3,930 sites, 524 rows), die 214.380 x 143.640 um (30,793.5 um2) |
+| Standard-cell and macro LEF area, starting utilization | 62% +- 1 | 7,315.1 and 11,238.5 um2, 61.8% (D1) |
 | Setup | 666.7 ps at SS, 5% OCV, 20 ps uncertainty | +50.3 ps func SS (lane correlator multiplier), +155.8 ps func FF, +494.8 ps shift SS |
 | Hold | met at SS, TT and FF | +9.8 ps FF (`reg_wdata[26]` into the register port), +27.6 ps SS |
 | Excision loop | positive at SS and FF | setup +73.1 / +319.9 ps, hold +28.9 / +10.6 ps (SS / FF) |
 | Skew and insertion | own: every sink, at most 60 ps | `core_clk` 10,783 sinks with 15 macro clock pins, insertion 218.1 to 243.7 ps, skew 25.6 ps; `reg_clk` 7.5 ps |
 | Static IR drop | 3% per rail at SS | stated bumps VDD 1.74%, VSS 2.17%; shifted by half a pitch VDD 2.55% (at the 32x46 register file), VSS 1.86% |
 | Power | (no limit) | 97.24 mW at SS, an estimate |
-| Hold buffers | by cause | 3,697: SRAM pins 95, ports 9, scan 477, others 3,116 |
+| Hold buffers | by cause | 3,697: SRAM pins 314, ports 9, scan 477, others 2,897 (run H1, by the fixed count); FF needs 1,479 of the 3,643 on function paths |
 | SLVT share | at most 32% | 9.6% |
 | Throughput | lane cycles at most 264,765; occasion at most 176,511 ns; exactly one lane | 262,143 x 1; 174,762 ns; `lanes` 1 |
 | Bench at one lane | every run passes | 11 of 11, 26.3 s of simulation against a 60 s time-out (D3) |
-| Bench at two lanes | unchanged | 11 of 11 with release 1.3's figures; backpressure runs longer by occasion 0x94, the two reset cases 13 to 16 cycles (B1, B2) |
-| Coverage, mutants at one lane | 90%, 85% and 70% | 99.8% lines, 99.7% branches, 29 of 30 and 19 of 20 (D3) |
-| Equivalence | | `equiv`, `rtl` pass; own proof at one lane exit 0; release 1.3's routed netlist proved against the changed RTL at two lanes |
-| Own checks | all pass | all pass (floorplan with the ingest group, cells, bands, clocks, loop, scan shift, reset, views) |
+| Coverage, mutants at one lane | 90%, 85% and 70% | 99.8% lines, 99.7% branches, 29 of 30 and 19 of 20 (D3); survivors 10 (killed by the Booth unit bench) and 94 |
+| Faults | each planted fault caught | 2 of 2 (run U1): digit 5 of the power stage's Booth coder, and the report FIFO's read pointer without reset |
+| Equivalence | | `equiv`, `rtl` pass; own proof at one lane exit 0 |
+| Own checks | all pass | all pass (floorplan with the ingest group, cells, bands, clocks, loop, scan shift, reset, views with the M8 obstructions) |
 
-Sections of the job:
+What this release added:
 
-0. Lock copied first (`fcab863`). DRC of release 1.3 drawn further: 317 of 425 windows checked
-   over 13 draws, 108 never drawn (`runs/DRC.rst`). The plan was read by a
-   reviewer with no part in it before the first layout run, and its seven findings are in the
-   design review with what covers them.
-1. RTL and bench: the top takes `LANES` from `PRACH_LANES` (2 where undefined). The two-lane
-   netlist is byte for byte release 1.3's, and release 1.3's routed netlist is proved against the
-   changed RTL. The release patches are written anew, with one for release 1.3, and releases 1.0 to
-   1.2 synthesize to their netlist checksums. The bench scales its cycle limits with the lane count.
-2. First synthesis: 47,816 cells against 51,000 (`runs/cells.rst`); outline written into the
-   specification; every unit positive at 667 ps with ideal clocks.
-3. Floorplan and placement as the specification derives them, the ingest pins held in one group by
-   the pin placer and the floorplan check (with two bad-input cases), bump sources from the
-   derivative's own grid at both alignments with a check, spares on a 15 um grid. Setup at
-   placement +43.5 ps in the flow's estimate.
-4. First full pass as above (D2), and the whole sign-off from a clean checkout (D3).
-5. CI runs the derivative's lock, bench, coverage and mutants, its flow through placement with
-   `signoff run --early`, its floorplan check and its bump-source check. `make ci` through
-   `.ci/run` in a fresh clone of `a64cd61` with an empty `HOME` passed in 5,675 s (94.6 minutes).
+- The lock holds the die-area goal and the testbench as they stand; `signoff lock` passes.
+- Unit benches for the bench's two weak points (run U1, `tests/unit/README.rst`): the power
+  stage's Booth coders, exhaustive over both coder widths and over every rounded value of the
+  squarer, which fails on the digit-5 fault and on mutant 10's change; and the report path under
+  a core reset with one report queued, a full FIFO and a cut group, which fails on a FIFO reset
+  fault. Both run in `make unit` and CI, and both faults are `[[fault]]` entries that the
+  sign-off's `faults` check judges. The interface specification now says what a core reset does
+  to queued reports.
+- The views check also holds the GDS's M8 metal under the LEF's M8 obstructions.
+- Run H1 reads where the hold buffers sit, and found that the count by cause had missed memories
+  with bracketed names; the count is fixed, and the figures of releases 1.2 and 1.3 below are by
+  the fixed count.
 
-Weak points and what was not done for the derivative:
+Weak points and what was not done for release 1.4:
 
 - DRC of the derivative: the default draw and seeds 1 to 12 checked 234 of its 330 windows, all
   clean, the last seeds adding one to five each; 96 windows were never drawn, 88 of them over the
   buffer row and the profile memory (listed in `runs/DRC.rst`).
 - The bench's diff at two lanes is not limits alone: occasion 0x94 (which kills a one-lane
   survivor on `tone_excised`) lengthens both backpressure runs, and the two reset cases of run B2
-  land 13 to 16 cycles later. Every check and figure at two lanes is otherwise release 1.3's, and
-  the eleven runs matched release 1.3's logs line for line before those additions.
-- At one lane the resets of `reset_core` and `reset_port` drop no report that is already in the
-  report FIFO, since both reports of a group leave before the reset reaches the detector (run B2).
-- A fault planted by hand in digit 5 of a Booth coder of the lane's power stage passes every run;
-  it was found by a probe of the bench and no test was added. Mutant 10 (digit 6 of the same
-  coder) cannot be reached with 16-bit bins and survives.
+  land 13 to 16 cycles later. Every check and figure at two lanes is otherwise release 1.3's.
+- The testbench's README says that no reset lands on queued reports at one lane. A probe of the
+  locked bench (run U1) shows that its stalled-stream case of `reset_core` does, with 12 reports in
+  the FIFO and both output entries full. The locked README keeps the sentence.
+- The report path bench enters at the detector's reset, so the reset tree and the up to three
+  reports that can leave before the reset reaches the stream are outside it; its full-FIFO case is
+  forced past `report_room`.
+- Mutant 10 survives the sign-off's `mutants` check, which runs the top-level testbench alone;
+  16-bit bins cannot drive digit 6 of the power stage's coder. The Booth unit bench kills its change.
+- Hold buffers: FF needs 1,479 of the 3,643 on function paths, and 921 are needed by no hop at the
+  final extraction. Most sit in front of memories whose typical-only views ask for 50 ps of hold
+  (run H1). Nothing was changed for this in release 1.4.
 - The first M7 band covers the east end of the buffer reader (x 130 to 144 um), which four bands
   with a strap pair in each gap cannot avoid in this core (DL-1).
 - `rtl` leaves 15 of 33,958 compare points to 20,000 random cycles.
 - Power, drop and timing through the SRAMs rest on stated SRAM power and typical-only views.
-- The derivative's die-area goal is not locked yet, and its testbench stands outside the locked
-  set until closure.
-- Process: one bench brief went out with placeholder text in place of the requirements' Tools
-  and Out-of-scope paragraphs. That work was set aside unused and the task was given again with
-  the full paragraphs; every other brief carried them in full.
-
-## Releases
-
-| Release | Grade | Commit | Figures from | How to build and sign off |
-|---|---|---|---|---|
-| 1.0 | 1.5 GHz | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611`; in this tree `make release-1.1` rebuilds it from its RTL patch |
-| 1.1 | 1.5 GHz | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa`; in this tree `make release-1.1` |
-| 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; `SIGNOFF PASS` again on `09e59b1` (run S9) | `make signoff-1.2` on this tree |
-| 1.3 | 1.6 GHz | `eaad627` (tag `v1.3` where tags are fetched); it differs from `2e53824` and `09e59b1` only in documents, records and one self-test case | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
-
-In this tree every release builds from its own RTL, which `eco/release-1.*.rtl.patch` gives as a
-patch against the tree's `rtl/` (run P1): release 1.0's layout (`build/rel10`), release 1.1's ECO
-on it (`build/eco`), each held to the released DEF's checksum, then release 1.2's metal-only
-stages (`build/metal`, from `build/rel12`'s synthesis). Each release's copy of the RTL is
-synthesized by the tree's synthesis and must give the netlist that the release was laid out from
-(`eco/release-netlists.sha256`). `rtl/` holds release 1.3's RTL with one change, the lane count's
-default taken from the define `PRACH_LANES` (2 where undefined), which leaves release 1.3's
-synthesized netlist byte for byte as it was; `eco/release-1.3.rtl.patch` gives release 1.3's own
-text. `model/` holds the locked model, and `tb/` the testbench, which left the locked set for the
-derivative's lane scaling (runs B1 and B2) and gives release 1.3's figures at two lanes. The 1.6
-GHz grade is laid out in `build/1g6` with its own constraints (`constraints/func_1g6.sdc`,
-`shift_1g6.sdc`, generated from release 1.2's), settings (`flow/settings/grade_1g6.tcl`) and
-sign-off configuration (`signoff/prach_1g6.toml`), and takes its pins from release 1.0's layout.
-The one-lane derivative is laid out in `build/1lane` from the tree's RTL with `PRACH_LANES=1`
-(`design_1lane.json`), with its own settings (`flow/settings/derivative_1lane.tcl`), sign-off
-configuration (`signoff/prach_1lane.toml`, release 1.2's constraints) and bump sources.
 
 ## Building
 
@@ -221,21 +190,23 @@ which is the project's sign-off. The tool invocations live in `tools/`.
 | `make metal-equivalence`, `make metal-checks`, `make metal-drc-windows` | Release 1.2's own proof, own checks and own window DRC |
 | `make release-patches`, `make release-patches-check` | Writes `eco/release-1.*.rtl.patch` from the release commits against the tree's `rtl/`, or fails while one is stale |
 | `make bench` | The testbench in Verilator at release 1.2's period |
+| `make unit` | The unit testbenches in Verilator (`tests/unit/README.rst`): control units, front end, model, lane, the power stage's Booth coders and squarer, and the report path under a core reset |
 | `make power-sources` | The chip's bump pads on the M9 straps, at both alignments, for the drop analysis |
 | `make signoff` | The 1.6 GHz grade from an empty build folder (release 1.2's layout first, as its frozen start and reference LEF), the whole sign-off (`signoff/prach_1g6.toml`), the drop with the shifted bumps (`-D bumps=_shifted --only power,ir`) and the own checks |
 | `make signoff-1.2` | Release 1.2 from an empty build folder, its whole sign-off (`signoff/prach_metal.toml`) and its own checks |
 | `make derivative-synth`, `make derivative-place`, `make derivative-finish`, `make derivative-views` | The one-lane derivative through synthesis, placement, the GDS or its views in `build/1lane`, with `PRACH_LANES=1` from `design_1lane.json` |
 | `make derivative-unit-timing`, `make derivative-equivalence`, `make derivative-checks` | The derivative's synthesized netlist timed by unit, its routed netlist against the RTL at one lane, and its own checks |
-| `make derivative-bench`, `make derivative-reset-sim`, `make derivative-hold-buffers` | The testbench and the four-state reset simulation at one lane, and the hold buffers by cause |
+| `make derivative-bench`, `make derivative-reset-sim`, `make derivative-hold-buffers`, `make derivative-hold-hops` | The testbench and the four-state reset simulation at one lane, the hold buffers by cause, and every hold buffer's hop, clock leaves and need at FF and SS (run H1) |
 | `make derivative-power-sources`, `make derivative-power-sources-check` | The chip's bumps on the derivative's own M9 straps at both alignments, or a check that the committed files are current |
-| `make signoff-1lane` | The derivative from an empty folder of its own, its whole sign-off (`signoff/prach_1lane.toml`), the drop with the shifted bumps and its own checks |
+| `make signoff-1lane` | Release 1.4 from an empty folder of its own, its whole sign-off (`signoff/prach_1lane.toml`, with its two planted faults), the drop with the shifted bumps and its own checks |
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the three configurations (the
-grade's at 625 ps, release 1.2's, and the derivative's at one lane), the chain of releases 1.0 to
+grade's at 625 ps, release 1.2's, and the derivative's at one lane), the unit testbenches
+(`make unit`), the chain of releases 1.0 to
 1.2 and the grade through the GDS and the hand-off views, the derivative through placement,
 `signoff run --early` on each placed DEF, the sign-off's layout, timing and `frozen` checks on
 both routed designs, the own equivalence proof and its self-test on both, the floorplan, cell,
