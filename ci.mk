@@ -3,7 +3,7 @@
 # The 1.6 GHz grade is the default sign-off; release 1.2 keeps its own (make signoff-1.2).
 SIGNOFF_CONFIG := signoff/prach_1g6.toml
 RELEASE_CONFIG := signoff/prach_metal.toml
-# the one-lane derivative, work in progress
+# release 1.4, the one-lane derivative
 DERIVATIVE_CONFIG := signoff/prach_1lane.toml
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

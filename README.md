@@ -167,6 +167,32 @@ Weak points and what was not done for release 1.4:
 - `rtl` leaves 15 of 33,958 compare points to 20,000 random cycles.
 - Power, drop and timing through the SRAMs rest on stated SRAM power and typical-only views.
 
+## Releases
+
+| Release | Grade | Commit | Figures from | How to build and sign off |
+|---|---|---|---|---|
+| 1.0 | 1.5 GHz | `d3cb611` (tag `v1.0` where tags were fetched) | closing run S5 on `6a24ee6` | `make signoff` on a checkout of `d3cb611`; in this tree `make release-1.1` rebuilds it from its RTL patch |
+| 1.1 | 1.5 GHz | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa`; in this tree `make release-1.1` |
+| 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; `SIGNOFF PASS` again on `09e59b1` (run S9) | `make signoff-1.2` on this tree |
+| 1.3 | 1.6 GHz | `eaad627` (tag `v1.3` where tags are fetched); it differs from `2e53824` and `09e59b1` only in documents, records and one self-test case | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
+
+In this tree every release builds from its own RTL, which `eco/release-1.*.rtl.patch` gives as a
+patch against the tree's `rtl/` (run P1): release 1.0's layout (`build/rel10`), release 1.1's ECO
+on it (`build/eco`), each held to the released DEF's checksum, then release 1.2's metal-only
+stages (`build/metal`, from `build/rel12`'s synthesis). Each release's copy of the RTL is
+synthesized by the tree's synthesis and must give the netlist that the release was laid out from
+(`eco/release-netlists.sha256`). `rtl/` holds release 1.3's RTL with one change, the lane count's
+default taken from the define `PRACH_LANES` (2 where undefined), which leaves release 1.3's
+synthesized netlist byte for byte as it was; `eco/release-1.3.rtl.patch` gives release 1.3's own
+text. `model/` holds the locked model, and `tb/` the testbench, locked again as it stands after the
+derivative's lane scaling (runs B1 and B2), which gives release 1.3's figures at two lanes. The 1.6
+GHz grade is laid out in `build/1g6` with its own constraints (`constraints/func_1g6.sdc`,
+`shift_1g6.sdc`, generated from release 1.2's), settings (`flow/settings/grade_1g6.tcl`) and
+sign-off configuration (`signoff/prach_1g6.toml`), and takes its pins from release 1.0's layout.
+The one-lane derivative is laid out in `build/1lane` from the tree's RTL with `PRACH_LANES=1`
+(`design_1lane.json`), with its own settings (`flow/settings/derivative_1lane.tcl`), sign-off
+configuration (`signoff/prach_1lane.toml`, release 1.2's constraints) and bump sources.
+
 ## Building
 
 The project needs the installed tools named in `tools/README.rst` (synthesis, place and route,
