@@ -561,8 +561,8 @@ it.
      - Every cycle limit scales with the lane count read from ``CAPABILITY`` and stays as it is at
        two lanes. The testbench leaves the locked set for this change and returns to it before
        closure.
-     - All eleven runs at one and at two lanes, the two-lane figures against release 1.3's (runs B1, B2); the lock check once the testbench returns to the locked set, before closure
-     - open: the return to the locked set
+     - All eleven runs at one and at two lanes, the two-lane figures against release 1.3's (runs B1, B2); the testbench is in the locked set again, and ``lock`` passed in the closing run of release 1.4 (run D4)
+     - closed
    * - DV-2
      - A define has nothing to act on while the top declares ``LANES`` as a parameter set to 2, and
        a design file passes only defines, so the sign-off's bench, coverage, mutants and proofs

@@ -16,8 +16,8 @@ whose PRACH period leaves about 175 us for an occasion. It is not a drop-in for 
 1.3: its outline, pins, throughput and Liberty differ. The function, the register map and the
 report format are the same, and ``CAPABILITY`` reads version 3 with a lane count of one, so
 software tells it from the two-lane releases by that field alone. The figures below come from
-the derivative's whole sign-off from a clean checkout (run D3), whose layout is byte for byte
-that of its first full pass (run D2).
+release 1.4's closing run from a clean clone of its release commit (run D4), whose layout is
+byte for byte that of the derivative's first full pass (run D2).
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +49,10 @@ that of its first full pass (run D2).
      - 12 SRAMs: the coherent buffer's six and the statistics memory (``fakeram_256x128``), the
        mask memory, and one lane's three register files and profile memory
    * - Power
-     - 97.24 mW on the workload at SS, an estimate (run D3; release 1.2: 157.8 mW)
+     - 97.24 mW on the workload at SS, an estimate (run D4; release 1.2: 157.8 mW)
    * - Static drop
      - With the chip's bump array as stated, 1.74% on VDD and 2.17% on VSS; shifted by half a
-       pitch, 2.55% on VDD (at the 32x46 register file) and 1.86% on VSS (run D3). The bump
+       pitch, 2.55% on VDD (at the 32x46 register file) and 1.86% on VSS (run D4). The bump
        sources are written from the derivative's own M9 straps (15 VDD and 12 VSS sites as
        stated)
    * - Views

@@ -677,6 +677,28 @@ each lane count have a page of their own (Cells for each lane count).
      -
      - 56,257
      - 3,697 buffers (SRAM pins 314, ports 9, scan 477, others 2,897); FF needs 1,479, mostly into memories (runs/H1.rst)
+   * - D4
+     - 2026-12-25
+     - make signoff-1lane from a clean clone of a78a92a beside the project folder, then --release
+     - +50.3
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 68.1% of the core
+     - 56,257 (47,804 synthesized)
+     - Release 1.4's closing run: SIGNOFF PASS prach_1lane with lock, goals and faults, then --release with record (runs/D4.rst)
+   * - S11
+     - 2026-12-25
+     - make signoff-1.2 from a clean clone of a78a92a
+     - +29.7
+     - 0
+     - +9.5
+     -
+     - 0
+     - 68.0% of the core
+     - 93,851 (78,670 synthesized)
+     - SIGNOFF PASS prach_metal, record equal to S7, final DEF release 1.2's, every own check passes (runs/S11.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
