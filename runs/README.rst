@@ -699,6 +699,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.0% of the core
      - 93,851 (78,670 synthesized)
      - SIGNOFF PASS prach_metal, record equal to S7, final DEF release 1.2's, every own check passes (runs/S11.rst)
+   * - S10
+     - 2026-12-25
+     - make signoff from a clean clone of a78a92a
+     - +29.4
+     - 0
+     - +7.7
+     -
+     - 0
+     - 68.1% of the core
+     - 93,422 (82,319 synthesized)
+     - SIGNOFF PASS prach_1g6, record equal to S8, final DEF S8's, every own check passes (runs/S10.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

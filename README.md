@@ -24,7 +24,7 @@ drop-in for releases 1.0 to 1.3 (`doc/integration.rst`).
 
 ![Routed layout of the one-lane derivative](doc/images/prach_1lane_layout.png)
 
-The picture shows release 1.4's layout (runs D2 and D3, byte for byte the same): the buffer row along the
+The picture shows release 1.4's layout (runs D2 to D4, byte for byte the same): the buffer row along the
 north edge, the lane along the south band with its three register files on the south edge, the
 profile memory east of the row, and the four M7 bands in the east (shaded).
 
@@ -40,9 +40,14 @@ the east column. Release 1.2's layout and the spares that it uses are below.
 
 ## Status
 
-Release 1.4, the one-lane derivative, is closed against its locked limits on the layout of runs
-D2 and D3 (`SIGNOFF PASS prach_1lane` from a clean checkout, D3), with its closing run on the
-release commit as described in its section below.
+Release 1.4, the one-lane derivative, is **signed off**: its closing run D4,
+`make signoff-1lane SIGNOFF_FLAGS="--record -j 8"` in a clean clone of the release commit `a78a92a`
+beside the project folder with an empty build folder, gave `SIGNOFF PASS prach_1lane` (29 passed,
+`lock`, `goals` and `faults` among them; frozen, antenna, rebuilt, levels and the writing record
+not applicable), the drop with the shifted bump array passed, and every own check passed. Then
+`signoff run signoff/prach_1lane.toml --release` on the same build gave `SIGNOFF PASS
+prach_1lane` (30 passed, `record` comparing its figures); nothing is open. Releases 1.2 and 1.3
+gave `SIGNOFF PASS` again on the same commit with their `record` compared (runs S11 and S10).
 
 Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
@@ -101,17 +106,14 @@ What was judged on less than the whole, or is a weak point:
 ### Release 1.4, the one-lane derivative
 
 Release 1.4 is closed against its locked limits, which now hold its die-area goal (at most 30,794
-um2) and the testbench. Its layout is that of runs D2 and D3 (final DEF `3a452756...`), unchanged
-in this release: D3, `make signoff-1lane SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of
-`a64cd61`, gave **`SIGNOFF PASS prach_1lane`** with every own check passing. The closing run is
-the same command in a clean clone of the release commit beside the project folder, so that `lock`
-is judged, followed by `signoff run signoff/prach_1lane.toml --release` on its build; its record
-is kept in `runs/` with its run id.
+um2) and the testbench. Its layout is that of runs D2 and D3, unchanged in this release: the
+closing run D4 on the release commit `a78a92a` (tag `v1.4`) rebuilt it byte for byte (final DEF
+`3a452756...`) and wrote the same record. The figures below are D4's unless another run is named.
 
-| Figure | Limit | Release 1.4 (runs D2 and D3, the same layout, unless named) |
+| Figure | Limit | Release 1.4 (run D4 on `a78a92a`, unless named) |
 |---|---|---|
 | Synthesized cells | estimate 51,000, ceiling 102,000 | 47,816 with 12 macros (D1); 56,257 after routing |
-| Outline | 3:2, the specification's rule; die area at most 30,794 um2 | core 212.220 x 141.480 um (3,930 sites, 524 rows), die 214.380 x 143.640 um (30,793.5 um2) |
+| Outline | 3:2, the specification's rule; die area at most 30,794 um2 (goal) | core 212.220 x 141.480 um (3,930 sites, 524 rows), die 214.380 x 143.640 um (30,793.5 um2) |
 | Standard-cell and macro LEF area, starting utilization | 62% +- 1 | 7,315.1 and 11,238.5 um2, 61.8% (D1) |
 | Setup | 666.7 ps at SS, 5% OCV, 20 ps uncertainty | +50.3 ps func SS (lane correlator multiplier), +155.8 ps func FF, +494.8 ps shift SS |
 | Hold | met at SS, TT and FF | +9.8 ps FF (`reg_wdata[26]` into the register port), +27.6 ps SS |
@@ -121,10 +123,10 @@ is kept in `runs/` with its run id.
 | Power | (no limit) | 97.24 mW at SS, an estimate |
 | Hold buffers | by cause | 3,697: SRAM pins 314, ports 9, scan 477, others 2,897 (run H1, by the fixed count); FF needs 1,479 of the 3,643 on function paths |
 | SLVT share | at most 32% | 9.6% |
-| Throughput | lane cycles at most 264,765; occasion at most 176,511 ns; exactly one lane | 262,143 x 1; 174,762 ns; `lanes` 1 |
-| Bench at one lane | every run passes | 11 of 11, 26.3 s of simulation against a 60 s time-out (D3) |
-| Coverage, mutants at one lane | 90%, 85% and 70% | 99.8% lines, 99.7% branches, 29 of 30 and 19 of 20 (D3); survivors 10 (killed by the Booth unit bench) and 94 |
-| Faults | each planted fault caught | 2 of 2 (run U1): digit 5 of the power stage's Booth coder, and the report FIFO's read pointer without reset |
+| Throughput | goals: lane cycles at most 264,765; occasion at most 176,511 ns; exactly one lane | 262,143 x 1; 174,762 ns; `lanes` 1 |
+| Bench at one lane | every run passes | 11 of 11 (15 items), against a 60 s time-out |
+| Coverage, mutants at one lane | 90%, 85% and 70% | 99.8% lines, 99.7% branches, 29 of 30 and 19 of 20; survivors 10 (killed by the Booth unit bench) and 94 |
+| Faults | each planted fault caught | 2 of 2: digit 5 of the power stage's Booth coder, and the report FIFO's read pointer without reset (runs U1, D4) |
 | Equivalence | | `equiv`, `rtl` pass; own proof at one lane exit 0 |
 | Own checks | all pass | all pass (floorplan with the ingest group, cells, bands, clocks, loop, scan shift, reset, views with the M8 obstructions) |
 
@@ -175,6 +177,7 @@ Weak points and what was not done for release 1.4:
 | 1.1 | 1.5 GHz | `3242daa` (tag `v1.1` where tags were fetched) | closing run S6 on `6ce44a2` | `make signoff` on a checkout of `3242daa`; in this tree `make release-1.1` |
 | 1.2 | 1.5 GHz | `1df9e6b` (tag `v1.2` where tags were fetched) | closing run S7 on `0ce91d8`; `SIGNOFF PASS` again on `09e59b1` (run S9) | `make signoff-1.2` on this tree |
 | 1.3 | 1.6 GHz | `eaad627` (tag `v1.3` where tags are fetched); it differs from `2e53824` and `09e59b1` only in documents, records and one self-test case | closing run S8 on `2e53824` (`runs/S8.rst`) | `make signoff` on this tree |
+| 1.4 | 1.5 GHz, one lane | `a78a92a` (tag `v1.4` where tags are fetched) | closing run D4 on `a78a92a` (`runs/D4.rst`), with `--release` on its build | `make signoff-1lane` on this tree |
 
 In this tree every release builds from its own RTL, which `eco/release-1.*.rtl.patch` gives as a
 patch against the tree's `rtl/` (run P1): release 1.0's layout (`build/rel10`), release 1.1's ECO
