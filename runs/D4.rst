@@ -11,7 +11,9 @@ the project's copies with the locked files and passed, with the testbench and th
 among them.
 
 The layout is that of runs D2 and D3 byte for byte: the final DEF has SHA-256 ``3a452756...``,
-so nothing in the flow moved since D3. ``record`` wrote the derivative's 17 figures to
+so nothing in the flow moved since D3. The layout picture of D4's build, reduced as ``make
+derivative-readme-picture`` does, equals the committed ``doc/images/prach_1lane_layout.png``
+pixel for pixel. ``record`` wrote the derivative's 17 figures to
 ``runs/signoff.csv``, and the file came out equal to the committed one.
 
 .. code-block:: text
