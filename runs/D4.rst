@@ -115,3 +115,20 @@ the recorded figures and passed, so nothing is open. Its report is in
 Not judged: the drop and power rest on the stated SRAM power, and the timing through the SRAMs
 on their typical views. DRC covered the default draw of 66 windows here, and 234 of the 330
 windows over 13 draws of D2's layout (``runs/DRC.rst``).
+
+CI
+--
+
+``make ci`` through ``.ci/run`` in a fresh clone of ``a78a92a``, with an empty ``HOME``, passed in
+5,308 s (88.5 minutes), while release 1.4's release bars and releases 1.2 and 1.3's sign-offs ran
+beside it. New in it: ``make unit``, with the Booth coder bench (``PASS booth_tb``) and the report
+path bench (``PASS report_reset_tb``) beside the four earlier unit benches, and the views check's
+M8 item with its bad-input case on release 1.2's and the grade's views (``fails as expected``).
+The rest is as in run D3.
+
+.. code-block:: text
+
+    PASS booth_tb
+    PASS report_reset_tb
+    PASS  selftest: fails as expected, FAIL  LEF M8 obstructions over the GDS's M8: 4922 M8 shapes in the GDS, 0 M8 obstructions, ...
+    exit 0 after 5308 s

@@ -47,16 +47,19 @@ beside the project folder with an empty build folder, gave `SIGNOFF PASS prach_1
 not applicable), the drop with the shifted bump array passed, and every own check passed. Then
 `signoff run signoff/prach_1lane.toml --release` on the same build gave `SIGNOFF PASS
 prach_1lane` (30 passed, `record` comparing its figures); nothing is open. Releases 1.2 and 1.3
-gave `SIGNOFF PASS` again on the same commit with their `record` compared (runs S11 and S10).
+gave `SIGNOFF PASS` again on the same commit with their `record` compared (runs S11 and S10),
+release 1.3's final DEF byte for byte S8's. `make ci` through `.ci/run` in a fresh clone of
+`a78a92a` with an empty `HOME` passed in 5,308 s, with both new unit benches in it. Later commits
+change only records and documents.
 
 Release 1.3, the 1.6 GHz grade, is **signed off**: its closing run S8,
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit `2e53824` with an
 empty build folder, gave `SIGNOFF PASS prach_1g6` (29 passed; antenna, rebuilt, levels, faults and
 the first record not applicable), the drop with the shifted bump array passed, and every own check
-passed with no listed miss. Release 1.2 still gives `SIGNOFF PASS prach_metal` (31 passed, its `record` equal to S7's, the final DEF equal to S7's) under its own configuration from a clean checkout of release 1.3's commit `09e59b1` (run S9, `make signoff-1.2`), with every own check passing. `make ci` through `.ci/run` passed in a fresh clone of `a64cd61` with an empty `HOME` in 5,675 s, with the one-lane derivative in it; later commits change only documents and records. After the flow's changes for the derivative, release 1.0 rebuilt to its checksums and release 1.3's final DEF came out byte for byte S8's (run D1). `signoff/pending` is empty.
+passed with no listed miss. Release 1.2 still gives `SIGNOFF PASS prach_metal` (31 passed, its `record` equal to S7's, the final DEF equal to S7's) under its own configuration from a clean clone of release 1.4's commit `a78a92a` (run S11, `make signoff-1.2`; before that S9 on release 1.3's commit), with every own check passing. After the flow's changes for the derivative, release 1.0 rebuilt to its checksums and release 1.3's final DEF came out byte for byte S8's (run D1). `signoff/pending` is empty.
 
 The figures of release 1.3 come from S8 (runs/S8.rst), those of release 1.2 from S7. `runs/` has
-the records (G1 to G6 and S8 for the grade, S9 for release 1.2 on release 1.3's commit, P1 for the releases' sources) and the run table.
+the records (G1 to G6 and S8 for the grade, S9 for release 1.2 on release 1.3's commit, D1 to D4, B1, B2, U1 and H1 for release 1.4, S10 and S11 for releases 1.3 and 1.2 on release 1.4's commit, P1 for the releases' sources) and the run table.
 
 | Target | Limit | Release 1.2, 1.5 GHz (S7, `0ce91d8`) | Release 1.3, 1.6 GHz (S8, `2e53824`) |
 |---|---|---|---|
