@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold buffers of a routed DEF by cause.
 
-    scripts/hold_buffers.py DEF [--out FILE]
+    scripts/hold_buffers.py DEF [--out FILE] [--max N]
 
 A hold buffer is a cell that the repair named hold<N>. Each chain of such buffers is followed
 forward to the pins that it feeds and back to its driver, and is counted once under the first
@@ -15,6 +15,7 @@ import sys
 from collections import Counter, defaultdict
 
 HOLD = re.compile(r"^hold\d+$")
+VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
 
 def read_def(path):
@@ -53,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--out")
+    parser.add_argument("--max", type=int,
+                        help="a bar on the count: the script prints PASS or FAIL and fails above it")
     arguments = parser.parse_args()
     masters, nets = read_def(arguments.def_file)
     if not masters or not nets:
@@ -122,20 +125,31 @@ def main():
             cause = "others"
         counts[cause] += len(chain)
         for inst in chain:
-            by_vt[(cause, "SLVT" if masters[inst].endswith("_SL") else "LVT")] += 1
+            suffix = masters[inst].rsplit("_", 1)[-1]
+            if suffix not in VT_NAMES:
+                raise SystemExit(f"{inst}: master {masters[inst]} has no threshold voltage suffix")
+            by_vt[(cause, VT_NAMES[suffix])] += 1
 
     total = sum(counts.values())
     if total != len(hold):
         raise SystemExit(f"counted {total} of {len(hold)} hold buffers")
     lines = [f"hold buffers {total} in {arguments.def_file}"]
     for cause in ("SRAM pins", "ports", "scan", "others"):
+        # RVT is named only where a layout uses it, so that earlier reports read as they did
+        rvt = f", RVT {by_vt[(cause, 'RVT')]}" if any(vt == "RVT" for _, vt in by_vt) else ""
         lines.append(f"{cause:10s} {counts[cause]:6d}  (LVT {by_vt[(cause, 'LVT')]}, "
-                     f"SLVT {by_vt[(cause, 'SLVT')]})")
+                     f"SLVT {by_vt[(cause, 'SLVT')]}{rvt})")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.out:
         with open(arguments.out, "w") as out:
             out.write(text)
+    if arguments.max is not None:
+        verdict = "PASS" if total <= arguments.max else "FAIL"
+        print(f"{verdict}  hold buffers {total} (SRAM pins {counts['SRAM pins']}, ports {counts['ports']}, "
+              f"scan {counts['scan']}, others {counts['others']}), at most {arguments.max}")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
