@@ -18,7 +18,14 @@ PINS_FROM ?=
 GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade_$(GRADE).tcl)
 HOLD_INPUT := $(if $(GRADE),eco_spares,detail_route)
 FINAL_INPUT := $(if $(GRADE),eco_hold_final,eco_setup)
-FLOW_ENV = FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_FINAL_INPUT=$(FINAL_INPUT)$(if $(GRADE), \
+# The threshold voltages of the cells (flow/settings/common.tcl): LVT and SLVT unless given, as
+# the 1.5 GHz recovery gives RVT too (lp.mk).
+FLOW_VTS ?=
+ifneq ($(FLOW_VTS),)
+export FLOW_VTS
+endif
+FLOW_ENV = FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_FINAL_INPUT=$(FINAL_INPUT)$(if $(FLOW_VTS), \
+	FLOW_VTS="$(FLOW_VTS)")$(if $(GRADE), \
 	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOW_SPARES_INPUT=detail_route FLOW_HOLD_INPUT=$(HOLD_INPUT))$(if \
 	$(PINS_FROM), FLOW_PINS_FROM=$(PINS_FROM))
 
@@ -44,7 +51,7 @@ picture: $(BUILD)/detail_place.png
 # A stage runs again only when the hash of its inputs changes, so a touched file or a
 # rebuilt but unchanged netlist does not restart the layout.
 hash_inputs = @mkdir -p $(@D); \
-	{ echo "DEFINES=$(DEFINES)"; sha256sum $(filter-out FORCE,$^); } > $@.new; \
+	{ echo "DEFINES=$(DEFINES)"; $(if $(FLOW_VTS),echo "FLOW_VTS=$(FLOW_VTS)";) sha256sum $(filter-out FORCE,$^); } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.inputs: $(RTL) $(SDC_FUNC) tools/synth.tcl FORCE
@@ -71,7 +78,7 @@ $(eval $(call layout,global_place,$(BUILD)/scan_insert.odb,flow/pins.tcl $(S)/fl
 $(eval $(call layout,scan_stitch,$(BUILD)/global_place.odb,$(S)/place.tcl))
 $(eval $(call layout,detail_place,$(BUILD)/scan_stitch.odb,$(S)/place.tcl))
 $(eval $(call layout,cts,$(BUILD)/detail_place.odb,$(S)/cts.tcl flow/scan_leaf_order.tcl))
-$(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl))
+$(eval $(call layout,global_route,$(BUILD)/cts.odb,$(S)/route.tcl tools/repair_scope.tcl))
 $(eval $(call layout,detail_route,$(BUILD)/global_route.odb,$(S)/route.tcl))
 # A grade places release 1.1's spare clusters on its routed design ahead of the ECO stages.
 $(eval $(call layout,eco_spares,$(BUILD)/detail_route.odb,flow/eco_common.tcl $(S)/floorplan.tcl \
@@ -80,6 +87,9 @@ $(eval $(call layout,eco_hold,$(BUILD)/$(HOLD_INPUT).odb,flow/eco_common.tcl $(S
 $(eval $(call layout,eco_setup,$(BUILD)/eco_hold.odb,flow/eco_common.tcl $(S)/route.tcl))
 # A grade repairs hold at FF once more after the setup ECO, and its final stage starts there.
 $(eval $(call layout,eco_hold_final,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))
+# The 1.5 GHz recovery gives the slack left after the last hold ECO to power and area, and its
+# final stage starts there (lp.mk).
+$(eval $(call layout,recover,$(BUILD)/eco_hold_final.odb,flow/eco_common.tcl flow/vt_recover.tcl $(S)/route.tcl))
 $(eval $(call layout,final,$(BUILD)/$(FINAL_INPUT).odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
@@ -118,5 +128,6 @@ include eco.mk
 include grade.mk
 include metal.mk
 include derivative.mk
+include lp.mk
 # last, since its prerequisites name the release folders that eco.mk and metal.mk set
 include ci.mk

@@ -48,10 +48,15 @@ LOOP_INPUT ?= $(CTS_DEF)
 endif
 
 .PHONY: checks check-floorplan check-cells check-bands-routed check-clocks loop-timing \
-	scan-shift-sim reset-sim check-views checks-selftest
+	scan-shift-sim reset-sim check-views checks-selftest check-hold-buffers
+
+# A configuration that bars its hold buffers (the 1.5 GHz recovery) gives the bar, and a layout
+# that breaks it as the self-test's bad input.
+HOLD_BUFFERS_MAX ?=
+HOLD_BUFFERS_BAD_DEF ?=
 
 checks: check-floorplan check-cells check-bands-routed check-clocks loop-timing scan-shift-sim \
-	reset-sim check-views
+	reset-sim check-views $(if $(HOLD_BUFFERS_MAX),check-hold-buffers)
 
 # Release 1.1 judges its routed layout here, whose spare flops stay out of the chains.
 FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
@@ -69,6 +74,11 @@ check-floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_DEF)
 
 check-cells: $(STAGE_DEFS)
 	python3 scripts/check_cells.py --netlist $(NETLIST) $(CELLS_FLAGS) $(STAGE_DEFS)
+
+# the hold buffers of the routed layout by cause, against the configuration's bar
+check-hold-buffers: $(ROUTED_DEF)
+	@mkdir -p $(REPORTS)
+	python3 scripts/hold_buffers.py $(ROUTED_DEF) --out $(REPORTS)/hold_buffers.txt --max $(HOLD_BUFFERS_MAX)
 
 check-bands-routed: $(ROUTED_DEF)
 	python3 scripts/check_bands_routed.py $(ROUTED_DEF)
@@ -193,3 +203,5 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	$(call port_timing,SS,$(SELFTEST)/views/driven_clock.sdc,$(SELFTEST)/views/driven/port_timing_SS.txt)
 	$(EXPECT_FAILURE) 'FAIL  port arcs SS ingest' $(check_views) --corners SS \
 	  --port-timing '$(SELFTEST)/views/driven/port_timing_{corner}.txt'
+	$(if $(HOLD_BUFFERS_MAX),$(EXPECT_FAILURE) 'FAIL  hold buffers' python3 scripts/hold_buffers.py \
+	  $(HOLD_BUFFERS_BAD_DEF) --max $(HOLD_BUFFERS_MAX))

@@ -34,12 +34,13 @@ ci-bench: $(REL12)/src/.patched
 	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-1lane
 
 # releases 1.0 and 1.1 rebuilt from their RTL patches, release 1.2's metal-only change on them,
-# its GDS and hand-off views; then the grade to GDS and its views, and the derivative through
-# placement
+# its GDS and hand-off views; then the grade to GDS and its views, the derivative through
+# placement, and release 1.5 through detailed routing
 ci-flow:
 	$(MAKE) THREADS=8 metal-finish metal-views
 	$(MAKE) THREADS=8 grade-finish grade-views
 	$(MAKE) THREADS=8 derivative-place
+	$(MAKE) THREADS=8 lp-route
 
 # constraints and taps on the placed designs: the grade's, and release 1.2's, which is release
 # 1.1's and stays as it is
@@ -47,6 +48,7 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(GRADE_BUILD)/detail_place.def --out build/signoff-early-1g6
 	signoff run $(RELEASE_CONFIG) --early $(ECO)/final.def --out build/signoff-early
 	signoff run $(DERIVATIVE_CONFIG) --early $(DERIVATIVE_BUILD)/detail_place.def --out build/signoff-early-1lane
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/detail_place.def --out build/signoff-early-lp
 
 # legality, supplies, routing and slack of the routed designs; what fails must be pending
 ci-layout: ci-flow
@@ -58,6 +60,8 @@ ci-checks: ci-flow
 	$(MAKE) -f checks.mk $(METAL_CHECK_VARS) check-floorplan check-cells check-views checks-selftest
 	$(MAKE) -f checks.mk $(DERIVATIVE_CHECK_VARS) check-floorplan
 	$(MAKE) derivative-floorplan-selftest derivative-power-sources-check
+	FLOW_VTS="$(LP_VTS)" $(MAKE) -f checks.mk $(LP_CHECK_VARS) check-floorplan
+	$(MAKE) lp-hold-buffers-selftest
 	$(MAKE) grade-constraints-check release-patches-check
 
 ci-equivalence: ci-flow

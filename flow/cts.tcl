@@ -137,10 +137,104 @@ foreach {buffer leaf} $sram_feeds {
 if {$later} {
   estimate_parasitics -placement
 }
+
+# SRAM clocks no later than the registers that write them
+# A memory holds its inputs for a flat 50 ps behind a register and one gate, so an SRAM clock
+# that comes after its write registers' clocks asks for hold buffers on every write bit. Where a
+# configuration sets sram_clock_lead (ps), each SRAM buffer whose clock pins arrive later than
+# the earliest write register less that lead is fed one tree level higher, up to
+# sram_clock_levels levels, until it does not. Arrivals are the tree's at SS on estimated wires.
+if {[info exists sram_clock_lead]} {
+  proc latest_arrival {iterms} {
+    set latest {}
+    foreach iterm $iterms {
+      lappend latest [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
+    return [tcl::mathfunc::max {*}$latest]
+  }
+  # the earliest clock arrival of the registers that feed an SRAM's inputs
+  set write_arrival {}
+  foreach {buffer leaf} $sram_feeds {
+    set earliest {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $buffer} continue
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"
+            || [[$input getMTerm] getName] in {clk rclk wclk}} continue
+        foreach start [get_fanin -to [sta::db_to_sta_pin $input] -startpoints_only -flat] {
+          if {[get_property $start is_port]} continue
+          set arrival [get_property $start arrival_max_rise]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend earliest $arrival
+          }
+        }
+      }
+    }
+    if {[llength $earliest]} {
+      dict set write_arrival $buffer [tcl::mathfunc::min {*}$earliest]
+    }
+  }
+  set moved 0
+  for {set level 1} {$level <= $sram_clock_levels} {incr level} {
+    set late {}
+    dict for {buffer earliest} $write_arrival {
+      set sinks {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend sinks $iterm
+        }
+      }
+      set arrival [latest_arrival $sinks]
+      if {$level == 1} {
+        dict set sram_before $buffer $arrival
+      }
+      if {$arrival > $earliest - $sram_clock_lead} {
+        lappend late $buffer $arrival $earliest
+      }
+    }
+    foreach {buffer arrival earliest} $late {
+      set feed [[$buffer findITerm A] getNet]
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+          || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+        puts [format "SRAM clock buffer %s %.1f ps after its earliest write register: no tree level above %s" \
+          [$buffer getName] [expr {$arrival - $earliest}] [$feed getName]]
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+      unset_dont_touch $cell
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $upper
+      set_dont_touch $cell
+      puts [format "SRAM clock buffer %s %.1f ps at %.1f ps, earliest write register %.1f ps: fed from %s" \
+        [$buffer getName] [expr {$arrival - $earliest}] $arrival $earliest [$upper getName]]
+      incr moved
+    }
+    if {![llength $late]} break
+    estimate_parasitics -placement
+  }
+  # the table of the SRAM clocks against their write registers
+  set file [open $build/cts.sram_clocks.txt w]
+  puts $file "# SRAM clock buffer, clock pin arrival before and after, earliest write register (ps, SS, estimated wires)"
+  dict for {buffer earliest} $write_arrival {
+    set sinks {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend sinks $iterm
+      }
+    }
+    puts $file [format "%s %.1f %.1f %.1f %s" [$buffer getName] [dict get $sram_before $buffer] \
+      [latest_arrival $sinks] $earliest [[[$buffer findITerm A] getNet] getName]]
+  }
+  close $file
+  puts "SRAM clock buffers fed higher in the tree: $moved moves for [dict size $write_arrival] buffers"
+}
 report_stage cts_built
 
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -17,15 +17,28 @@ proc cell_snapshot {} {
   return $cells
 }
 
+# A master's name without its threshold voltage: the kit's flavours of a cell share their
+# size and pin shapes, and differ only in their implant layers.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
+}
+
 # Only new and resized cells may move while they are legalized, then the nets of every new,
-# resized or moved cell lose their wires and are routed again.
-proc legalize_and_route {before name} {
+# resized or moved cell lose their wires and are routed again. With keep_vt_swaps, a cell that
+# only changed its threshold voltage counts as unchanged: it stays, and so do its wires.
+proc legalize_and_route {before name {keep_vt_swaps 0}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set cell [$inst getName]
-    if {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    set master [[$inst getMaster] getName]
+    if {$keep_vt_swaps && [dict exists $before $cell]} {
+      set same [expr {[vt_base [lindex [dict get $before $cell] 0]] eq [vt_base $master]}]
+    } else {
+      set same [expr {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] eq $master}]
+    }
+    if {$same && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -40,6 +53,11 @@ proc legalize_and_route {before name} {
     set cell [$inst getName]
     if {[dict exists $before $cell]
         && [dict get $before $cell] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    if {$keep_vt_swaps && [dict exists $before $cell]
+        && [vt_base [lindex [dict get $before $cell] 0]] eq [vt_base [[$inst getMaster] getName]]
+        && [lindex [dict get $before $cell] 1] eq [$inst getLocation]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -1,6 +1,7 @@
 # Global routing and repair on the routed estimates
 source flow/load.tcl
 source flow/settings/route.tcl
+source tools/repair_scope.tcl
 set ::clock_tree_built 1
 load_stage cts {SS FF}
 
@@ -16,8 +17,8 @@ report_stage global_route_unrepaired
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}[setup_repair_scope_options $route_setup_scope]
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.incremental.rpt
 

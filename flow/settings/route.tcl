@@ -3,6 +3,9 @@
 # third of it, so it keeps more of its tracks for global routing.
 set route_adjustments {M2-M5 0.25 M6-M7 0.10}
 set route_setup_margin 5
+# what the global route's setup repair may change: all cells, or only those of failing paths
+# (tools/repair_scope.tcl); a configuration may narrow it
+set route_setup_scope all
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed database

@@ -1,0 +1,60 @@
+# Settings of the 1.5 GHz recovery (release 1.5, prach_lp) over the block's, read after each
+# stage's own settings. Release 1.2's netlist, outline, pins, floorplan and constraints stand;
+# what changes is how the clock tree, the hold repair and the last stage spend cells.
+
+# clock tree
+# Scan chains are ordered by clock leaf once the tree stands, as in the 1.6 GHz grade (run G3:
+# scan hold buffers from 4,396 to 660).
+set scan_order_by_leaf 1
+
+# Each SRAM clock buffer is fed high enough in the tree that its clock pins come no later than
+# the earliest register that writes the memory (the memory views hold their inputs for 50 ps
+# behind a register and one gate, run L0). The check against the mean register arrival, which
+# fed early SRAM buffers one leaf later, gives way to it.
+set sram_clock_lead 0
+set sram_clock_levels 3
+set sram_clock_early_limit 1e9
+
+# power grid
+# The 1.6 GHz grade's M7 pairs every 2.7 um west of the bands, which keep release 1.2's places
+# and add one between each two (runs G3 and G4).
+set m7_strap {0.544 0.544 2.7}
+set m7_offset_pitch 5.4
+
+# global route
+# The tree's repair has sized every cell for slack and area; the global route's setup repair
+# then changes the cells of failing paths alone. Run L1's second layout, with two failing ends
+# there, resized 11,355 cells instead (3,459 larger, 7,759 in flavour), which took the SLVT share
+# from 8.4% to 12.7% and added 106 um2.
+set route_setup_scope failing
+
+# hold margins
+# The estimates of the tree's and the global route's repairs lie within -1.9 and +3.1 ps of the
+# extraction at FF for 98% of the ends near hold (run L1 on the 1.6 GHz grade's and the
+# derivative's routed layouts, scripts/hold_estimate_error.*), and the flow's extraction within
+# -1.0 ps of the sign-off's. The routed repairs at FF aim at 2 ps, twice that 1%; the repairs
+# before routing aim at that less the estimate's 99% overshoot, so that they add no buffer that
+# the extraction would not ask for: 2 - 2.1 = 0 ps on placement, 2 - 3.1 = -1 ps on global routes.
+# (specification, "Hold margins of the 1.5 GHz recovery")
+set eco_hold_margin 2
+set cts_hold_margin 0
+set route_hold_margin -1
+
+# ECO on the routed database
+# As in the 1.6 GHz grade: the flow reads setup about 5 ps worse than the sign-off, and a larger
+# margin only swaps more cells to SLVT and shortens more hold paths.
+set eco_setup_margin 12
+
+# power recovery on the routed database
+# Cells whose worst setup slack lies above each threshold in turn go one flavour slower, and
+# those that take a path under the guard go back. The guard is the setup ECO's margin, so that
+# the recovery leaves setup where the setup ECO left it. The thresholds fall in steps of about a
+# fifth, since a step that swaps every cell of a long path at once takes most of them back
+# (run L1: at 35 ps, 15,716 of 15,919).
+set recover_thresholds {150 100 80 70 60 50 45 40 35 30 25 20}
+set recover_setup_guard $eco_setup_margin
+
+# fill: the fillers of all three flavours, since the placer fills each gap with the flavour of
+# its neighbours' implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
