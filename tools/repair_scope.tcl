@@ -9,3 +9,14 @@ proc setup_repair_scope_options {scope} {
     default { error "setup repair scope $scope: all or failing" }
   }
 }
+
+# The hold repair's scope: "all" lets the repair pad every end near its margin, as the tool's
+# repair_timing -hold does by default; "missed" repairs only the ends under the margin, which the
+# tool takes as its own option -hold_missed_only (OpenROAD's command has none).
+proc hold_repair_scope_options {scope} {
+  switch -- $scope {
+    all { return {} }
+    missed { return {-hold_missed_only} }
+    default { error "hold repair scope $scope: all or missed" }
+  }
+}
