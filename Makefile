@@ -89,7 +89,8 @@ $(eval $(call layout,eco_setup,$(BUILD)/eco_hold.odb,flow/eco_common.tcl $(S)/ro
 $(eval $(call layout,eco_hold_final,$(BUILD)/eco_setup.odb,flow/eco_common.tcl $(S)/route.tcl))
 # The 1.5 GHz recovery gives the slack left after the last hold ECO to power and area, and its
 # final stage starts there (lp.mk).
-$(eval $(call layout,recover,$(BUILD)/eco_hold_final.odb,flow/eco_common.tcl flow/vt_recover.tcl $(S)/route.tcl))
+$(eval $(call layout,recover,$(BUILD)/eco_hold_final.odb,flow/eco_common.tcl flow/vt_recover.tcl \
+	tools/repair_scope.tcl $(S)/route.tcl))
 $(eval $(call layout,final,$(BUILD)/$(FINAL_INPUT).odb,$(S)/floorplan.tcl $(S)/route.tcl))
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl

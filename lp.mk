@@ -155,15 +155,16 @@ lp-hold-error: $(LP_BUILD)/detail_route.odb
 	python3 scripts/hold_estimate_error.py $(LP_ERROR)/func.tsv $(LP_ERROR)/shift.tsv --out $(LP_ERROR)/summary.txt
 
 # ---------------------------------------------------------------------------------------
-# Release 1.5 from an empty build folder: release 1.2's layout and views first (the frozen start,
-# the reference LEF and the bad input of the hold-buffer self-test), then release 1.5's layout to
-# GDS, views and picture, the equivalence check, the whole sign-off, the drop with the shifted
-# bump array, and the own checks, which run whatever the sign-off says.
+# Release 1.5 from an empty build folder: release 1.2's layout, held to its final DEF's and
+# netlist's checksums (and release 1.0's on the way), and its views first (the frozen start, the
+# reference LEF and the bad input of the hold-buffer self-test), then release 1.5's layout to GDS,
+# views and picture, the equivalence check, the whole sign-off, the drop with the shifted bump
+# array, and the own checks, which run whatever the sign-off says.
 LP_CONFIG := signoff/prach_lp.toml
 .PHONY: signoff-lp
 signoff-lp:
 	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL) $(LP_BUILD)
-	$(MAKE) THREADS=8 metal-finish metal-views
+	$(MAKE) THREADS=8 release-1.2 metal-finish metal-views
 	$(MAKE) THREADS=8 lp-finish lp-views lp-picture
 	$(MAKE) lp-equivalence
 	verdict=0; signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/prach_lp || verdict=$$?; \

@@ -8,6 +8,7 @@ source flow/load.tcl
 source flow/settings/route.tcl
 source flow/eco_common.tcl
 source flow/vt_recover.tcl
+source tools/repair_scope.tcl
 set ::clock_tree_built 1
 load_stage eco_hold_final {SS FF}
 foreach name {recover_thresholds recover_setup_guard} {
@@ -24,7 +25,7 @@ global_route -start_incremental
 vt_recover $recover_thresholds $recover_setup_guard
 puts "recover: setup WNS [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_scope_options missed]
 legalize_and_route $before recover 1
 
 # each changed cell by class
