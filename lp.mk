@@ -91,11 +91,11 @@ lp-readme-picture: lp-picture
 # the routed netlist against release 1.2's RTL, with release 1.2's synthesis stages as hints
 lp-equivalence: $(REL12)/stages/hints.lec
 	test -s $(LP_BUILD)/final.v
-	$(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/final,,,$(REL12_RTL))
+	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/final,,,$(REL12_RTL))
 
 lp-equivalence-selftest: $(REL12)/stages/hints.lec
 	test -s $(LP_BUILD)/final.v
-	$(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/selftest,swap,,$(REL12_RTL))
+	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/selftest,swap,,$(REL12_RTL))
 
 # The own checks: release 1.2's RTL for the reset simulation and the synchronizers, release 1.2's
 # LEF as the reference of the views, the known miss of release 1.2's outline (tests/misses: its

@@ -143,8 +143,17 @@ if {$later} {
 # that comes after its write registers' clocks asks for hold buffers on every write bit. Where a
 # configuration sets sram_clock_lead (ps), each SRAM buffer whose clock pins arrive later than
 # the earliest write register less that lead is fed one tree level higher, up to
-# sram_clock_levels levels, until it does not. Arrivals are the tree's at SS on estimated wires.
+# sram_clock_levels levels, until it does not. A move that would bring the SRAM more than
+# sram_clock_early_limit ahead of the mean register arrival is taken back, since the skew over
+# every sink must stay within its bound. Arrivals are the tree's at SS on estimated wires.
 if {[info exists sram_clock_lead]} {
+  proc sram_buffer_feed {buffer net} {
+    set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+    unset_dont_touch $cell
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    set_dont_touch $cell
+  }
   proc latest_arrival {iterms} {
     set latest {}
     foreach iterm $iterms {
@@ -176,9 +185,11 @@ if {[info exists sram_clock_lead]} {
     }
   }
   set moved 0
+  set kept_back {}
   for {set level 1} {$level <= $sram_clock_levels} {incr level} {
     set late {}
     dict for {buffer earliest} $write_arrival {
+      if {$buffer in $kept_back} continue
       set sinks {}
       foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[$iterm getInst] ne $buffer} {
@@ -193,6 +204,7 @@ if {[info exists sram_clock_lead]} {
         lappend late $buffer $arrival $earliest
       }
     }
+    set this_level {}
     foreach {buffer arrival earliest} $late {
       set feed [[$buffer findITerm A] getNet]
       set driver [$feed getFirstOutput]
@@ -200,20 +212,41 @@ if {[info exists sram_clock_lead]} {
           || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
         puts [format "SRAM clock buffer %s %.1f ps after its earliest write register: no tree level above %s" \
           [$buffer getName] [expr {$arrival - $earliest}] [$feed getName]]
+        lappend kept_back $buffer
         continue
       }
       set upper [[[$driver getInst] findITerm A] getNet]
-      set cell [get_cells [string map {\\ {}} [$buffer getName]]]
-      unset_dont_touch $cell
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $upper
-      set_dont_touch $cell
+      sram_buffer_feed $buffer $upper
+      lappend this_level $buffer $feed
       puts [format "SRAM clock buffer %s %.1f ps at %.1f ps, earliest write register %.1f ps: fed from %s" \
         [$buffer getName] [expr {$arrival - $earliest}] $arrival $earliest [$upper getName]]
       incr moved
     }
-    if {![llength $late]} break
+    if {![llength $this_level]} break
     estimate_parasitics -placement
+
+    # moves that take an SRAM too far ahead of the registers go back
+    set back 0
+    foreach {buffer feed} $this_level {
+      set sinks {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend sinks $iterm
+        }
+      }
+      set arrival [latest_arrival $sinks]
+      if {$arrival < $mean - $sram_clock_early_limit} {
+        sram_buffer_feed $buffer $feed
+        lappend kept_back $buffer
+        incr moved -1
+        incr back
+        puts [format "SRAM clock buffer %s would be %.1f ps ahead of the mean register arrival %.1f ps: fed from %s again" \
+          [$buffer getName] [expr {$mean - $arrival}] $mean [$feed getName]]
+      }
+    }
+    if {$back} {
+      estimate_parasitics -placement
+    }
   }
   # the table of the SRAM clocks against their write registers
   set file [open $build/cts.sram_clocks.txt w]

@@ -3,6 +3,10 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+# a grade's or derivative's settings over the block's (release 1.5 names the RVT fillers there)
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views

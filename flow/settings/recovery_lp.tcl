@@ -9,11 +9,11 @@ set scan_order_by_leaf 1
 
 # Each SRAM clock buffer is fed high enough in the tree that its clock pins come no later than
 # the earliest register that writes the memory (the memory views hold their inputs for 50 ps
-# behind a register and one gate, run L0). The check against the mean register arrival, which
-# fed early SRAM buffers one leaf later, gives way to it.
+# behind a register and one gate, run L0), but no more than the block's 25 ps ahead of the mean
+# register arrival: in run L1c a profile memory 53 ps ahead took the skew over every sink to
+# 63.5 ps.
 set sram_clock_lead 0
 set sram_clock_levels 3
-set sram_clock_early_limit 1e9
 
 # power grid
 # The 1.6 GHz grade's M7 pairs every 2.7 um west of the bands, which keep release 1.2's places
