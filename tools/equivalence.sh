@@ -48,10 +48,10 @@ work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/inputs" || fail "cannot make $work"
 
-# libraries, as synthesis reads them
+# libraries, as synthesis reads them, and RVT too where the layout's flavours (FLOW_VTS) hold it
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libraries=()
-for vt in L SL; do
+for vt in ${FLOW_VTS:-L SL}; do
   for group in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
                OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib \
                SIMPLE_${vt}VT_SS_nldm_211120.lib.gz; do
