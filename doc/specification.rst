@@ -1146,7 +1146,8 @@ stay at or below 32% of the cells, and our cell check measures it at every place
 excision loop is the path most likely to need SLVT. The flow does not force it there, and the
 loop has come out as a mix of LVT and SLVT cells with positive slack so far (+46.8 ps after the
 clock tree in run R5). Every multiplier is split into registered partial products so that it
-closes in LVT. RVT is not used. Cells without a scan twin (``DFFHQx4``, ``DFFLQx4``) and the
+closes in LVT. RVT is not used, except in release 1.5, whose layout moves cells with slack to RVT
+(Power and area recovery at 1.5 GHz). Cells without a scan twin (``DFFHQx4``, ``DFFLQx4``) and the
 fractional drive sizes (``xp`` and ``x1p``) are barred from synthesis, from repair and from the
 clock tree.
 
@@ -1482,6 +1483,137 @@ between the summaries of back-to-back occasions, 262,143 cycles in run B1 (one c
 rounds, since one summary leaves a cycle behind a detection of its last round), and reports
 ``lanes`` 1, which the derivative's goals hold to exactly one lane. The goals allow 264,765 lane
 cycles and 176,511 ns, 1% above the 64 rounds.
+
+Power and area recovery at 1.5 GHz
+----------------------------------
+
+Release 1.5, under the sign-off configuration ``prach_lp``, is the 1.5 GHz block again, laid out
+afresh to recover the area and power that release 1.2's layout spends on hold buffers and fast
+cells. Its netlist is release 1.2's own (``build/rel12/synth.v``, the synthesis of the patched
+copy that ``design_1v2.json`` reads, held to its checksum), so its function, register map and
+report format are release 1.2's, and no RTL changes. Everything that the 1.5 GHz limits hold
+stays: the 667 ps core clock, modes, corners, OCV, uncertainty, port budgets, the SLVT cap, the
+drop limit, 16 scan chains and clock gating. It keeps release 1.2's outline, floorplan settings,
+pins (taken from release 1.0's layout, as releases 1.1 and 1.2 keep them), M7 bands, M8
+obstructions and M9 power pins, so that its LEF equals release 1.2's and it drops into release
+1.2's place in the chip, with the 1.6 GHz grade's M7 pairs and release 1.1's spare clusters. The
+limits add three goals: exactly two lanes, cell area at most 14,250 um2 and workload power at most
+156.5 mW at SS. The project's own bar on hold buffers is 3,000, counted by cause with the count of
+run H1 (``scripts/hold_buffers.py``). The tree's RTL is not used: release 1.3's register copies
+add about 3,600 cells that 667 ps does not need (run G1).
+
+What changes follows from release 1.2's layout read by cause (run L0): 8,558 hold buffers of
+which the hops need 2,699 at 0 ps, 3,564 on hops that need none, memory hops clocked 14 ps late
+after CRPR, and no RVT cell.
+
+Libraries
+~~~~~~~~~
+
+RVT joins LVT and SLVT in every layout stage and check of release 1.5 (the make variable
+``FLOW_VTS``, which ``flow/settings/common.tcl`` turns into the LEF and Liberty lists); the
+netlist keeps release 1.2's LVT and SLVT. The flavours of a cell share its size and pin shapes,
+so RVT saves leakage and internal power, not area. The repairs of the placement and the tree may
+choose RVT wherever a path has slack, and the fillers of all three flavours fill the rows.
+
+Clock tree
+~~~~~~~~~~
+
+The scan chains are ordered by clock leaf once the tree stands, as in the 1.6 GHz grade. Each
+SRAM clock pin hangs on the register tree behind its own buffer (Clock tree, clock gating and
+scan), and each such buffer is fed one tree level higher, up to three levels, while its clock pins
+arrive later than the earliest register that writes the memory (``sram_clock_lead`` 0 ps, at SS on
+estimated wires). A move that would bring the memory more than 25 ps ahead of the mean register
+arrival goes back, since the skew over every sink must stay within the sign-off's port-register
+window of 30 ps either side of the mean, and the block's rule that feeds an early SRAM buffer one
+leaf later stays on. A tree level is 35 to 50 ps here, so in run L1 two of the eight late buffers
+moved and six stayed, 1 to 21 ps after their earliest writer (``cts.sram_clocks.txt``); the skew
+over every sink is 42.2 ps. A memory's clock-to-output is about 218 ps, so the read paths lose
+nothing; the write paths are a register and one gate, and setup at SS stays met through every
+later stage.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired on the routed and extracted database at FF to 2 ps, in both modes, and before
+routing only as far as the estimates' error asks. The errors were measured end by end with
+``scripts/hold_estimate_error.tcl``, which times one routed database at FF on the placement
+estimate, on the global route estimate, on the flow's extraction and, where given, on the
+sign-off's own parasitics, over the ends within 20 ps of a hold miss:
+
+.. list-table:: Hold slack error at FF, ps (better view less estimate)
+   :header-rows: 1
+
+   * - Layout and view
+     - Ends
+     - 1%
+     - Median
+     - 99%
+   * - Release 1.4 (D3), flow extraction against the sign-off's
+     - 7,168
+     - -0.99
+     - -0.27
+     - +0.04
+   * - Release 1.4 (D3), placement estimate
+     - 7,085
+     - -1.77
+     - -0.05
+     - +1.77
+   * - Release 1.4 (D3), global route estimate
+     - 7,118
+     - -1.34
+     - +0.07
+     - +1.57
+   * - Release 1.3 (S8), placement estimate
+     - 10,841
+     - -1.90
+     - -0.07
+     - +2.13
+   * - Release 1.3 (S8), global route estimate
+     - 11,031
+     - -1.64
+     - +0.07
+     - +3.10
+   * - Release 1.5 (run L1, function mode), placement estimate
+     - 2,788
+     - -2.84
+     - -0.16
+     - +3.68
+   * - Release 1.5 (run L1, function mode), global route estimate
+     - 2,990
+     - -2.70
+     - 0.00
+     - +4.90
+
+* The routed repairs (``eco_hold``, ``eco_hold_final``) aim at 2 ps: twice the 1% quantile of the
+  sign-off against the flow's extraction, so that an end that the flow leaves at its margin meets
+  hold at sign-off. Release 1.2's 5 ps had no such ground.
+* A repair on an estimate to margin m leaves an end at m plus the error once routed. The repairs
+  before routing therefore aim at 2 ps less the 99% quantile of their estimate's error, so that
+  they add no buffer that the routed repair would not: 0 ps on placement and -1 ps on global
+  routes, from the two earlier layouts (2 - 2.13, 2 - 3.10, rounded to whole ps). A negative
+  margin repairs only ends that miss by more. What the estimates leave short, the routed repair
+  at FF takes.
+
+Repairs and the last stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route's setup repair changes the cells of failing paths alone
+(``route_setup_scope failing``), since the tree's repair has sized every cell for slack and area
+already. The routed ECOs are the 1.6 GHz grade's: hold at FF alone, setup at SS and FF to 12 ps,
+hold again at SS and FF. Then a last stage, ``recover``, gives the slack that is left to power
+(``flow/vt_recover.tcl``): in passes at falling thresholds from 150 to 20 ps, every logic cell and
+register whose worst setup slack over both corners and modes lies above the threshold goes one
+flavour slower (SLVT to LVT, LVT to RVT), and a swapped cell that then lies under 12 ps, the setup
+ECO's margin, goes back. The clock tree, clock gates, spares and dont-touch cells stay. A swap
+keeps the cell's size and wires, so nothing moves and nothing is routed again. Slower cells only
+lengthen paths, so hold is judged at FF afterwards and repaired to the margin where the recovery
+took an end below it. The stage counts its swaps by class in ``recover.classes.txt``.
+
+The ingest capture registers are clocked after the mean arrival that the input delays count
+from, so their hops from the ports ask for hold buffers. Clocking them earlier moves that onto
+their hops into the skid buffer (review row LP-3), so they and their first downstream stage would
+move together or not at all, and the change would stay only if the buffers on both hops fell at FF
+in both modes.
 
 Unit interfaces
 ---------------
