@@ -142,6 +142,16 @@ lp-cell-groups: $(LP_BUILD)/final.def
 	$(if $(wildcard $(LP_POWER)),python3 scripts/power_breakdown.py $(LP_POWER) $(LP_BUILD)/final.v 2 \
 	  > $(LP_REPORTS)/power_units.txt)
 
+# every cell change from one stage to the next by class: threshold-voltage swaps, smaller and
+# larger cells, added and removed
+LP_STAGES := floorplan scan_insert global_place scan_stitch detail_place cts global_route detail_route \
+	eco_spares eco_hold eco_setup eco_hold_final recover
+.PHONY: lp-swap-classes
+lp-swap-classes:
+	@mkdir -p $(LP_REPORTS)
+	python3 scripts/swap_classes.py $(foreach stage,$(LP_STAGES),$(LP_BUILD)/$(stage).def) \
+	  --out $(LP_REPORTS)/swap_classes.txt
+
 # How far the flow's estimates of hold slack lie from the extraction on the routed layout before
 # any ECO, at FF in both modes: the error from which the specification derives the hold margins
 # of the repairs before routing.

@@ -81,6 +81,13 @@ Checks
        their sources, Liberty pins at SS, TT and FF against the LEF, and each corner's port arcs
        against flat port timing of the routed block (see below)
      - Every figure equal, and each arc within 5 ps of the flat timing
+   * - ``check-hold-buffers``
+     - routed DEF
+     - Hold buffers (cells named ``hold<N>``) by the cause of their chain's sinks: SRAM pins,
+       ports, scan, others, with their threshold voltages (``scripts/hold_buffers.py``, the count
+       of run H1)
+     - Only where a configuration bars them (``HOLD_BUFFERS_MAX``): release 1.5, at most 3,000
+       (specification, Power and area recovery at 1.5 GHz)
 
 Floorplan items
 ---------------
@@ -208,6 +215,10 @@ of the flow's output under ``build/checks/selftest``, so they follow the current
      - Every ingest pin moved up the west edge to 100 um, beside the statistics memory
      - ``ingest pins inside the span``
 
+The hold-buffer bar has no edit: its bad input is release 1.2's routed layout (8,558 hold
+buffers), which it must fail with ``hold buffers``, both in release 1.5's ``checks-selftest``
+(``HOLD_BUFFERS_BAD_DEF``) and in CI (``make lp-hold-buffers-selftest``).
+
 The derivative's bump sources have a check of their own, ``make derivative-power-sources-check``,
 which writes both alignments again from the derivative's grid and fails while a committed file
 differs. It failed as expected on a copy with a changed line (run D2).
@@ -220,6 +231,18 @@ The simulator and the layout tool are named only in ``tools/tools.mk`` (``check_
 ships RVT cell models only, so the scan shift simulation uses copies renamed to the LVT and SLVT
 cells, made under ``build/checks``. The SRAMs are simulated with their models in
 ``rtl/models``.
+
+Release 1.5
+-----------
+
+``make lp-checks`` runs them on release 1.5's layout in ``build/lp``, with release 1.2's RTL for
+the reset simulation and the synchronizers (as for release 1.2), release 1.2's LEF as the
+reference of the views, the hold-buffer bar, and RVT among the cell libraries (``FLOW_VTS``), so
+that every script that reads the LEFs knows the RVT cells. Its netlist and outline are release
+1.2's, so its starting utilization is release 1.2's 60.85%, the listed miss of ``tests/misses``.
+The loop check reads the sign-off's netlist and parasitics once a whole sign-off of
+``prach_lp`` has run into ``build/signoff/prach_lp``, so it must follow the sign-off of the same
+layout, as in ``make signoff-lp``.
 
 Release 1.1
 -----------

@@ -702,3 +702,54 @@ The fixes below went into the plan and the flow before the first layout run (run
        tighter bench check is added, since the 175 us is not a stated limit.
      - Sign-off ``goals`` of ``prach_1lane``
      - closed
+
+Power and area recovery review
+------------------------------
+
+The section "Power and area recovery at 1.5 GHz" of the architecture plan was read against the
+requirements before release 1.5's work began. These are its findings, each with the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - LP-1
+     - The cell-area goal cannot be met from the tree's RTL. Release 1.3's register copies raise
+       synthesis from 78,670 to 82,319 cells, and its layout holds 14,598 um2 with 4,433 hold
+       buffers. The tree's RTL with 3,000 hold buffers lands near 14,494 um2, above a goal of
+       14,150 um2 that equalled release 1.2's area less the hold-buffer saving with no margin.
+     - high
+     - Release 1.5 lays out release 1.2's own netlist, which is also the drop-in's exact function.
+       The area goal is 14,250 um2, release 1.2's 14,554 um2 less the hold-buffer saving (404 um2)
+       with 100 um2 of margin. RVT saves no area, since its cells have LVT's size.
+     - Sign-off goal ``cell_area_um2``; cell area by group before and after (runs L0 and L2)
+     - closed (L2: 14,054 um2)
+   * - LP-2
+     - The power goal of 155.0 mW rested on an unestimated leakage cut. The hold buffers save
+       0.67 mW at run S3's marginal cost (1.26 mW at run S2's average), and the rest of the
+       2.78 mW would need 53 to 70% of all leakage. Release 1.3 scaled to 1.5 GHz gives about
+       159.6 mW, so a fresh layout of the tree's RTL does not by itself save power.
+     - high
+     - The goal is 156.5 mW, set from the causes: the hold buffers and moving LVT cells with slack
+       to RVT. Leakage by threshold voltage was read from release 1.2's instance power before any
+       change (run L0: 1.51 mW of standard cells, a third of it in SLVT, none in RVT).
+     - Sign-off goal ``power_mw``; power by unit and group and leakage by threshold voltage,
+       before and after (runs L0 and L2)
+     - closed (L2: 151.15 mW)
+   * - LP-3
+     - Clocking the ingest pin registers 26 ps earlier moves their hold shortfall onto the hops
+       into the skid buffer, whose same-unit hops meet hold by a median of 11.6 ps at FF. About 50
+       ingest bits would take 50 to 100 new buffers and cancel most of the saving.
+     - medium
+     - The pin registers and their first downstream stage move together or not at all, and the
+       change stays only if the buffers on both hops fall at FF in both modes. It was not tried in
+       release 1.5: the 114 buffers on the port hops are 7% of its 1,651, under the bar of 3,000.
+     - Hold buffers by hop at FF and SS in both modes (run L1, ``make lp-hold-hops``)
+     - open, not tried

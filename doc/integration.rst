@@ -8,6 +8,55 @@ north-south bands, and power enters through M9 straps. The outline, macro placem
 clock structure are described in the specification (Floorplan, Power grid, and Clock tree, clock
 gating and scan), and what the ports and registers do in the interface specification.
 
+Release 1.5, the 1.5 GHz recovery
+---------------------------------
+
+Release 1.5 is ``prach_lp``, release 1.2's design laid out again to spend less area and power.
+Its netlist is release 1.2's own, so the function, the register map, the reports and the resets
+are release 1.2's, and its LEF equals release 1.2's: the chip can take it in release 1.2's place
+with no change to its floorplan, routing or power grid. Only the Liberty, the power and the drop
+differ. The figures below come from release 1.5's closing run from a clean clone of its release
+commit (run L2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against release 1.2
+   * - Function, registers, ports
+     - The same netlist before layout (release 1.2's synthesis, held to its checksum); the routed
+       netlist is proved equal to release 1.2's RTL. ``CAPABILITY.version`` reads 3 with two
+       lanes, as in release 1.2, so software cannot tell the two apart, and need not
+   * - LEF
+     - Equal to release 1.2's: size, all 240 pin shapes, and the M7, M8 and M9 obstructions (own
+       views check against release 1.2's LEF). The sign-off's ``frozen`` check holds the pins,
+       their order, the outline, the ports and the V8, M9 and V9 layers to release 1.2's layout
+   * - Liberty
+     - Written from release 1.5's own layout at SS, TT and FF with release 1.2's constraints, so
+       the port budgets are the same absolute times (270 ps, 365 ps, 2.0 ns), while every arc is
+       release 1.5's own
+   * - Cells
+     - 89,206 placed cells, 14,054.36 um2 (release 1.2: 93,851 and 14,554.09 um2). 73.1% of the
+       cells are RVT, 5.9% SLVT (release 1.2: no RVT, 8.4% SLVT)
+   * - Power
+     - 151.15 mW on the workload at SS (release 1.2: 157.78 mW), an estimate, since the SRAM
+       power is a stated 2 mW each
+   * - Static drop
+     - With the bump array as stated, 2.02% on VDD and 2.37% on VSS. With the array
+       shifted by half a pitch, 2.59% on VDD and 2.06% on VSS
+   * - Clocks and scan
+     - A new tree, 42.2 ps of skew over every sink in the own check (release 1.2: 34.9 ps). The
+       16 chains keep their pins, with 989 or 990 flops each, ordered by clock leaf, so a chain
+       description must come from release 1.5's DEF. Every scan flop inverts, as in release 1.2
+   * - Power grid
+     - The 1.6 GHz grade's: M7 carries a VDD and a VSS strap every 2.7 um west of the bands, on
+       release 1.2's places and between them. M9, the bands and the gaps are release 1.2's
+   * - Spare cells
+     - The clusters of release 1.1's plan (the same kinds and pitch), all unused and tied
+
+The views of release 1.5 come from ``make lp-views`` into ``build/lp/views``, with the same files
+as below. Both bump alignments of the chip's array are judged for it.
+
 Release 1.4, the one-lane derivative
 ------------------------------------
 

@@ -710,6 +710,83 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.1% of the core
      - 93,422 (82,319 synthesized)
      - SIGNOFF PASS prach_1g6, record equal to S8, final DEF S8's, every own check passes (runs/S10.rst)
+   * - L0
+     - 2026-12-25
+     - Release 1.2's routed layout read by cause
+     -
+     -
+     - +9.5
+     -
+     -
+     - 14,554.09 um2 of cells
+     - 93,851
+     - Baseline of release 1.5: 8,558 hold buffers, 2,699 needed at 0 ps; leakage 1.51 mW, no RVT (runs/L0.rst)
+   * - L1a
+     - 2026-12-25
+     - Release 1.5's first layout, to the routed ECOs
+     - +15.4, flow
+     -
+     - +9.8, flow
+     -
+     - 0
+     - 14,019.12 um2 of cells
+     - 88,852
+     - 2,001 hold buffers; the repair's own power recovery changed nothing; no RVT filler (runs/L1.rst)
+   * - L1b
+     - 2026-12-25
+     - Hold margins 0, -1 and 2 ps, to the routed ECOs
+     - +13.0 at global route
+     -
+     -
+     -
+     - 0
+     - 14,082.49 um2 of cells
+     - 88,316
+     - 1,623 hold buffers; the global route's repair took SLVT to 12.7% (runs/L1.rst)
+   * - L1c
+     - 2026-12-25
+     - Global route repair on failing paths, threshold-voltage recovery, to the GDS; then the whole sign-off
+     - +15.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 13,979.20 um2 of cells
+     - 88,344
+     - 1,651 hold buffers, 150.90 mW; every sign-off check but the first record passed; own clock check failed at 63.5 ps of skew (runs/L1.rst)
+   * - L1d
+     - 2026-12-25
+     - SRAM moves held to the skew window, to the GDS, views and own checks
+     - +11.0, flow
+     - 0
+     - +6.7, flow
+     -
+     - 0
+     - 14,054.36 um2 of cells
+     - 89,206
+     - 2,487 hold buffers, skew over every sink 42.2 ps, every own check passes; the release layout (runs/L1.rst)
+   * - L2
+     - 2026-12-25
+     - make signoff-lp from a clean clone of 94c7c37 beside the project folder
+     - +14.5
+     - 0
+     - +6.6
+     -
+     - 0
+     - 14,054.36 um2 of cells
+     - 89,206 (78,670 synthesized)
+     - Release 1.5's closing run: SIGNOFF PASS prach_lp with lock, goals, frozen and faults; 151.15 mW; layout L1d's; every own check passes (runs/L2.rst)
+   * - S12
+     - 2026-12-25
+     - make signoff-1lane from a clean clone of 94c7c37
+     - +50.3
+     - 0
+     - +9.8
+     -
+     - 0
+     - 68.1% of the core
+     - 56,257 (47,804 synthesized)
+     - SIGNOFF PASS prach_1lane, record equal to D4, final DEF D4's, every own check passes (runs/S12.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

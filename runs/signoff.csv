@@ -65,6 +65,22 @@ prach_eco,setup_slack_ns,0.030375
 prach_eco,synth_cells,78797
 prach_eco,timed_endpoints,65834
 prach_eco,wire_length_um,518436
+prach_lp,bench_lanes,2
+prach_lp,bench_occasion_cycles,131072
+prach_lp,cell_area_um2,14054.4
+prach_lp,core_area_um2,40157.3
+prach_lp,die_area_um2,41045.5
+prach_lp,excepted_endpoints,408
+prach_lp,exceptions,19
+prach_lp,hold_slack_ns,0.006606
+prach_lp,lane_cycles_per_occasion,262144
+prach_lp,max_delays_ns,17.6667
+prach_lp,period_ns,0.666667
+prach_lp,power_mw,151.145
+prach_lp,setup_slack_ns,0.014505
+prach_lp,synth_cells,78670
+prach_lp,timed_endpoints,65844
+prach_lp,wire_length_um,519204
 prach_metal,bench_lanes,2
 prach_metal,bench_occasion_cycles,131072
 prach_metal,cell_area_um2,14554.1
