@@ -749,7 +749,10 @@ that covers it.
        ingest bits would take 50 to 100 new buffers and cancel most of the saving.
      - medium
      - The pin registers and their first downstream stage move together or not at all, and the
-       change stays only if the buffers on both hops fall at FF in both modes. It was not tried in
-       release 1.5: the 114 buffers on the port hops are 7% of its 1,651, under the bar of 3,000.
-     - Hold buffers by hop at FF and SS in both modes (run L1, ``make lp-hold-hops``)
-     - open, not tried
+       change stays only if the buffers on both hops fall at FF in both modes. On release 1.5's
+       layout the pin registers feed 290 registers, and both stages 30 ps earlier would free the
+       166 port-hop buffers and leave 237 ends beyond them under the hold margin, so the change
+       was not made.
+     - Hold buffers by hop at FF and SS in both modes (``make lp-hold-hops``) and
+       ``scripts/ingest_probe.tcl`` on the closing layout (run L2)
+     - closed, not made

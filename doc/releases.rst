@@ -102,7 +102,8 @@ Weak points and what was not done for release 1.5:
 * The coherent buffer's memories sit behind clock gates that the tree builds, and the SRAM rule
   does not reach them: 438 buffers in L1c.
 * The ingest pin registers and their first downstream stage were not clocked earlier (review row
-  LP-3): the 114 buffers on their port hops in L1c are all needed.
+  LP-3): the 166 buffers on their port hops stay, since the 290 registers of the next stage
+  would pass the shortfall on to 237 ends (run L2).
 * Only threshold voltages are recovered in the last stage; downsizing is the placement's and the
   tree's own (1,952 smaller cells over the flow, by ``make lp-swap-classes``), and no stage of ours
   downsizes cells with slack on the routed database.

@@ -1613,7 +1613,8 @@ The ingest capture registers are clocked after the mean arrival that the input d
 from, so their hops from the ports ask for hold buffers. Clocking them earlier moves that onto
 their hops into the skid buffer (review row LP-3), so they and their first downstream stage would
 move together or not at all, and the change would stay only if the buffers on both hops fell at FF
-in both modes.
+in both modes. In release 1.5 the pin registers feed 290 registers, and moving both stages 30 ps
+earlier would take 237 ends beyond them under the hold margin (run L2), so they stay as they are.
 
 Unit interfaces
 ---------------

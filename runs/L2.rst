@@ -151,3 +151,58 @@ L2's): LVT to RVT 63,616, LVT to SLVT 3,737, RVT to LVT 6,066, RVT to SLVT 325, 
 larger cells 17,650 in the same flavour (15,825 of them the scan flops that replace plain ones)
 and 1,540 with a flavour change; 12,903 cells added and 2,367 removed. The last stage's recovery
 alone: LVT to RVT 14,800, SLVT to LVT 1,009, SLVT to RVT 847.
+
+Hold buffers by hop and class (``make lp-hold-hops`` on L1d's layout, which is L2's, at FF in
+function mode, run H1's method; release 1.2 from run L0):
+
+.. list-table:: Buffers on function paths, and what the hops ask for
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.5
+   * - Into memories, from ports, scan, register to register
+     - 3,418, 290, 4,446, 345
+     - 2,059, 176, 189, 24
+   * - None needed, short path, skew by derates, nominal skew
+     - 3,564, 2,780, 1,810, 345
+     - 426, 1,052, 500, 470
+   * - Needed at 0, 5 and 10 ps
+     - 2,699, 4,024, 5,961
+     - 1,153, 1,658, 2,105
+   * - Added at the tree, global routing, the routed hold ECOs
+     - 6,183, 2,054, 321
+     - 2,128, 1, 358
+
+The memory hops still ask for most: 1,024 of the 1,153 needed at 0 ps, 78 with a 25 ps memory hold.
+
+The ingest registers (review row LP-3)
+--------------------------------------
+
+``scripts/ingest_probe.tcl`` (``PROBE_DEF=build/lp/final.def PROBE_SPEF=build/lp/final.spef
+PROBE_CORNER=FF PROBE_MARGIN=2``, function mode) reads the hops around the 50 ingest pin
+registers on L2's layout:
+
+.. code-block:: text
+
+    INFO  ports into the pin registers: 49 ends, least 19.2 ps, median 24.4 ps
+    INFO  pin registers into the next stage: 317 ends, least 22.2 ps, median 55.8 ps
+    INFO  50 pin registers, 290 registers in the next stage
+    INFO  next stage onwards: 709 ends, least 16.0 ps, median 43.7 ps
+    INFO  both stages 10 ps earlier: 0 ends onward from the next stage under 2 ps
+    INFO  both stages 20 ps earlier: 20 ends onward from the next stage under 2 ps
+    INFO  both stages 30 ps earlier: 237 ends onward from the next stage under 2 ps
+
+The 166 buffers on the port hops (99 needed at 0 ps) sit in front of registers clocked about 30
+ps after the ports' reference arrival. Moving the pin registers and their first downstream stage
+(290 registers, since the pin registers fan out into the whole entry word) 30 ps earlier would
+free those buffers and leave 237 ends beyond the moved stage under the margin, so the change
+would not lower the count, and it was not made.
+
+Releases 1.0 to 1.2 in this run
+-------------------------------
+
+The run rebuilt release 1.0 and release 1.1's ECO on it and release 1.2's metal-only change, and
+each passed its checksum check (``eco/release-1.0.sha256``, ``eco/release-1.1.sha256``,
+``eco/release-1.2.sha256``), with each release's synthesized netlist equal to
+``eco/release-netlists.sha256``.

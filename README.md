@@ -56,8 +56,9 @@ documents.
 
 Nothing is open against the limits. The weak points of each release are listed in
 `doc/releases.rst`; for release 1.5 the main ones are the six SRAMs whose clocks stay up to 21 ps
-after their writers, the ingest registers of review row LP-3, which were left as they are, and
-power, drop and SRAM timing, which are estimates.
+after their writers, the ingest registers of review row LP-3, which stay as they are since
+moving them would pass their shortfall on to 237 other ends, and power, drop and SRAM timing,
+which are estimates.
 
 The history of the releases, their figures in full, what each added and its weak points are in
 [doc/releases.rst](doc/releases.rst), and the runs in [runs/](runs/README.rst).
