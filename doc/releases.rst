@@ -12,7 +12,8 @@ Release 1.5 (``prach_lp``) is release 1.2's netlist in a fresh layout at 667 ps 
 1.2's LEF, so that the chip can take it in release 1.2's place (specification, Power and area
 recovery at 1.5 GHz; ``doc/integration.rst``). Its closing run L2, ``make signoff-lp
 SIGNOFF_FLAGS="--record -j 8"`` in a clean clone of the release commit ``94c7c37`` (tag
-``v1.5``) beside the project folder with an empty build folder, gave ``SIGNOFF PASS prach_lp: 30 passed; not applicable: antenna, rebuilt, levels, record``. The figures
+``v1.5``) beside the project folder with an empty build folder, gave ``SIGNOFF PASS prach_lp: 30 passed; not applicable: antenna, rebuilt, levels, record``, and ``signoff run signoff/prach_lp.toml --release`` on the same
+build gave ``SIGNOFF PASS prach_lp`` with 31 passed and ``record`` compared. The figures
 below are L2's unless another run is named, against release 1.2's (runs S7 and S11, and run L0
 for the counts by cause).
 

@@ -121,9 +121,9 @@ from ports 148 (147 needed), scan 194 (22 needed), register to register 35 (none
   clock rule, which moves only the SRAM buffers that hang on register leaves, does not reach them.
 * The 114 buffers from the ingest ports into the ingest pin registers are all needed: the pin
   registers are clocked about 30 ps after the port's reference arrival (163.8 against 133.6 ps at
-  FF). Clocking them and their first downstream stage earlier (review row LP-3) was not tried:
-  the 114 buffers are 7% of the count, well under the bar of 3,000, and the hops out of the
-  moved stage would take the shortfall next.
+  FF). Clocking them and their first downstream stage earlier (review row LP-3) was not tried
+  here: the 114 buffers are 7% of the count, well under the bar of 3,000, and the hops out of the
+  moved stage would take the shortfall next, which run L2 measures on the closing layout.
 
 L1d: the SRAM moves held to the skew window
 -------------------------------------------

@@ -206,3 +206,26 @@ The run rebuilt release 1.0 and release 1.1's ECO on it and release 1.2's metal-
 each passed its checksum check (``eco/release-1.0.sha256``, ``eco/release-1.1.sha256``,
 ``eco/release-1.2.sha256``), with each release's synthesized netlist equal to
 ``eco/release-netlists.sha256``.
+
+Release bars
+------------
+
+``signoff run signoff/prach_lp.toml --release -j 4 --out build/signoff/prach_lp_release`` on the
+same build gave ``SIGNOFF PASS prach_lp: 31 passed; not applicable: antenna, rebuilt, levels``,
+with ``record`` passing 18 of 18 items against the figures that L2 wrote, and nothing open. It
+took 2,599 s beside CI. The whole report is in ``runs/signoff/L2_release.txt``, L2's in
+``runs/signoff/L2.txt`` and the shifted drop in ``runs/signoff/L2_shifted.txt``.
+
+A first attempt with ``-j 6`` was ended by the kernel's out-of-memory killer after 34 minutes,
+while release 1.3's sign-off (run S13) and CI ran beside it in the 47 GB of the machine; its
+checks had passed up to ``ir``. It was run again as above once S13's sign-off had ended.
+
+CI
+--
+
+``.ci/run`` (``make ci``) in a fresh clone of ``94c7c37`` with an empty ``HOME`` passed in 6,387 s
+(106.5 minutes), beside runs S12, S13 and the release bars. Besides the earlier configurations it
+took release 1.5 through detailed routing, its early check (``SIGNOFF PARTIAL``, every check that
+ran passed), its floorplan check (31 items, the listed utilization miss) and the hold-buffer bar's
+bad-input case: ``PASS  selftest: fails as expected, FAIL  hold buffers 8558 (SRAM pins 268, ports
+6, scan 4396, others 3888), at most 3000``.

@@ -787,6 +787,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.1% of the core
      - 56,257 (47,804 synthesized)
      - SIGNOFF PASS prach_1lane, record equal to D4, final DEF D4's, every own check passes (runs/S12.rst)
+   * - S13
+     - 2026-12-25
+     - make signoff from a clean clone of 94c7c37
+     - +29.4
+     - 0
+     - +7.7
+     -
+     - 0
+     - 68.1% of the core
+     - 93,422 (82,319 synthesized)
+     - SIGNOFF PASS prach_1g6, record equal to S8, final DEF S8's, every own check passes (runs/S13.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

@@ -47,12 +47,13 @@ SIGNOFF_FLAGS="--record -j 8"` in a clean clone of the release commit `94c7c37` 
 beside the project folder with an empty build folder, gave `SIGNOFF PASS prach_lp` (30 passed,
 `lock`, `goals`, `frozen` and `faults` among them; antenna, rebuilt, levels and the writing
 record not applicable), the drop with the shifted bump array passed, and every own check passed
-with release 1.2's one listed miss. The release bars (`signoff run signoff/prach_lp.toml --release` on the same build)
-are running. On the same commit, release 1.2 was rebuilt to its checksums (and release 1.0 on the
-way) in that run, and release 1.4's `make signoff-1lane` gave `SIGNOFF PASS prach_1lane` with
-its `record` compared and D4's final DEF (run S12). Release 1.3's `make signoff` and CI on the
-release commit are running. `signoff/pending` is empty. Later commits change only records and
-documents.
+with release 1.2's one listed miss. Then `signoff run signoff/prach_lp.toml --release` on the same build gave `SIGNOFF PASS prach_lp`
+(31 passed, `record` comparing its figures); nothing is open. On the same commit, releases 1.0 to
+1.2 were rebuilt to their checksums in that run, release 1.3's `make signoff` gave `SIGNOFF PASS
+prach_1g6` with S8's final DEF (run S13), and release 1.4's `make signoff-1lane` gave `SIGNOFF PASS
+prach_1lane` with D4's (run S12), each with its `record` compared. `make ci` through `.ci/run` in a
+fresh clone of `94c7c37` with an empty `HOME` passed in 6,387 s. `signoff/pending` is empty.
+Later commits change only records, documents and two report scripts.
 
 Nothing is open against the limits. The weak points of each release are listed in
 `doc/releases.rst`; for release 1.5 the main ones are the six SRAMs whose clocks stay up to 21 ps
