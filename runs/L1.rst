@@ -148,7 +148,7 @@ taken back.
   at +12.02 ps and hold at FF at +6.65 ps after it.
 * Final, on the flow's extraction: setup +11.0 ps, hold +6.7 ps, 89,206 cells, SLVT 5.9%, RVT
   73.1%, cell area 14,054.36 um2 (hold buffers 210.68). The equivalence check of its routed
-  netlist against release 1.2's RTL passed (eqcheck exit 0).
+  netlist against release 1.2's RTL passed (the equivalence checker exited 0).
 
 L1d is the layout that release 1.5's committed flow gives, and the one that its closing run
 rebuilds. A finer step than one tree level (a smaller SRAM buffer, or the SRAM pins on the feed

@@ -6,7 +6,7 @@ L2: closing run of release 1.5
 with an empty build folder of its own. It rebuilt release 1.0 and release 1.2 and checked both
 against their committed checksums (``eco/release-1.0.sha256`` and ``eco/release-1.2.sha256``:
 release 1.2's final DEF ``cbcf6c41...``), wrote release 1.2's views, laid release 1.5 out to GDS,
-views and picture, proved its routed netlist equal to release 1.2's RTL (eqcheck exit 0 after
+views and picture, proved its routed netlist equal to release 1.2's RTL (the equivalence checker exited 0 after
 34 s), and ran the whole sign-off, the drop with the shifted bump array and the own checks.
 
 The layout is run L1d's byte for byte: final DEF SHA-256 ``f6cab48a3b4d...`` and the same routed

@@ -21,6 +21,6 @@ changes to the shared flow (the threshold voltages from ``FLOW_VTS``, the hold m
 setup repair's scope as settings, the views reading the configuration's settings). ``record``
 compared all 19 figures with D4's and passed: setup +50.3 ps, hold +9.8 ps, 97.24 mW, cell area
 9,066.46 um2. The shifted drop passed with VDD 2.55% and VSS 1.86%. The equivalence proof passed
-(eqcheck exit 0 after 21 s), and every own check passed: floorplan (36 items), cells, bands,
+(the equivalence checker exited 0 after 21 s), and every own check passed: floorplan (36 items), cells, bands,
 clocks, loop, scan shift (18 items), reset and views (35 items). The whole report is in
 ``runs/signoff/S12.txt``, the shifted drop in ``runs/signoff/S12_shifted.txt``.

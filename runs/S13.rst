@@ -17,6 +17,6 @@ exit 0.
 The grade's final DEF has SHA-256 ``710b7651...``, S8's byte for byte, after release 1.5's
 changes to the shared flow. ``record`` compared all 19 figures with S8's and passed: setup
 +29.4 ps, hold +7.7 ps, 170.35 mW. The shifted drop passed with VDD 2.80% and VSS 2.21%, the
-equivalence proof passed (eqcheck exit 0 after 29 s), and every own check passed: floorplan (31
+equivalence proof passed (the equivalence checker exited 0 after 29 s), and every own check passed: floorplan (31
 items), cells, bands, clocks, loop, scan shift (18 items), reset and views (40 items). The whole
 report is in ``runs/signoff/S13.txt``, the shifted drop in ``runs/signoff/S13_shifted.txt``.
