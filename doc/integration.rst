@@ -77,7 +77,7 @@ byte for byte that of the derivative's first full pass (run D2).
      - The same ports, register map, report format and reset behaviour. ``CAPABILITY`` reads
        version 3 with one lane
    * - Throughput
-     - An occasion of 16 beams against 64 roots takes 262,143 cycles (174.8 us at 1.5 GHz),
+     - An occasion of 16 beams against 64 roots takes 262,144 cycles (174.8 us at 1.5 GHz),
        twice release 1.2's, against the derivative's goal of 176.5 us
    * - Outline
      - Die 214.380 x 143.640 um (30,793.5 um2), core 212.220 x 141.480 um, against 247.590 x

@@ -103,7 +103,8 @@ while both halves of the buffer hold occasions not yet processed, and for up to 
 the previous occasion ended or was abandoned, until that occasion's last buffer writes are out.
 The ingest pipeline has taken up to 4 more beats by then, so ``ing_tready`` falls within the
 occasion's first 8 beats, and only there. From the occasion's ninth beat to its last it stays
-high.
+high. If an occasion is abandoned while its first beat is held, ``ing_tready`` can stay low until a
+half is free, also while the dropped beats and the next occasion's first beat are offered.
 
 Reports
 -------
@@ -218,7 +219,7 @@ address returns 0 and a write to it is ignored; both are acknowledged. Bits not 
    * - 0x0024
      - ``OCCASION_COUNT``
      - 15:0
-     - Summary reports issued, wrapping
+     - Summary reports transferred on the report stream, wrapping
      - 0
      - RO
    * - 0x0028
@@ -243,7 +244,8 @@ address returns 0 and a write to it is ignored; both are acknowledged. Bits not 
 Writes clamp to the legal range: ``root_count`` 1 to 64, ``root_base`` 1 to 138 and
 ``window_log`` 3 to 8. A write of a value outside the range stores its nearest legal value, and a
 read returns what was stored. A ``MASK`` word of a slot that no excision pass has completed since
-the core reset reads 0, as do words 6 and 7 of each slot.
+the core reset reads 0, as do words 6 and 7 of each slot. A pass abandoned in its last beam may
+leave its words in its slot until the next pass there completes.
 
 ``stat_hold`` holds the long-term statistic. An occasion whose copy of the field is 1 screens its
 tones against the statistic as it stands (``S = L[31:8]``) and leaves it unchanged; its power sums,
@@ -285,6 +287,9 @@ When requests meet
        read and the pass's writes is free, so a word may be old or new.
    * - A register access while the core is in reset
      - It is not acknowledged until the core reset has ended, and is then performed once.
+   * - A register access in progress when ``core_rst_n`` falls
+     - It may be performed before the reset takes effect, so a write may be cleared by the reset
+       although its acknowledge comes after it.
    * - ``reg_rst_n`` asserted during an access
      - The access may or may not take effect in the core, and is never acknowledged. After the
        reset the port takes no request until the core has lowered its acknowledge.
@@ -299,7 +304,9 @@ Resets
 ------
 
 A reset of one domain alone clears that domain. While the core is in reset ``ing_tready`` and
-``rpt_tvalid`` are low, and register requests wait. The long-term statistic, the masks, the
+``rpt_tvalid`` are low, and register requests wait. ``ing_tready`` is low from the third
+``core_clk`` edge after ``core_rst_n`` falls, and beats taken before that edge are lost with their
+occasion. It rises within seven ``core_clk`` edges after ``core_rst_n`` rises. The long-term statistic, the masks, the
 profiles and every occasion in progress are lost, and the first occasion after the reset writes the
 statistic without blending. While the register port is in reset ``reg_ack`` is low. A core reset
 does not disturb the register port, and a register port reset does not disturb the core.
@@ -307,8 +314,8 @@ does not disturb the register port, and a register port reset does not disturb t
 A core reset reaches the report stream at the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, since the synchronizer asserts at once and the reset then passes two reset
 tree stages. Up to that edge the stream runs on, so up to three reports can still be transferred.
-From that edge ``rpt_tvalid`` is low, while ``rpt_tdata`` keeps its last value, since datapath
-registers have no reset.
+From that edge ``rpt_tvalid`` is low. ``rpt_tdata`` and ``rpt_tlast`` are free while
+``rpt_tvalid`` is low.
 
 Every report that the block holds when a core reset takes effect is discarded: the reports in the
 report FIFO and the output stage, the one being offered included, and the detections and summary

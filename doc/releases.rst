@@ -162,7 +162,7 @@ closing run D4 on the release commit ``a78a92a`` (tag ``v1.4``) rebuilt it byte 
      - 9.6%
    * - Throughput
      - goals: lane cycles at most 264,765; occasion at most 176,511 ns; exactly one lane
-     - 262,143 x 1; 174,762 ns; ``lanes`` 1
+     - 262,144 x 1 (262,143 between two summaries in the workload run); 174,762 ns; ``lanes`` 1
    * - Bench at one lane
      - every run passes
      - 11 of 11 (15 items), against a 60 s time-out

@@ -270,9 +270,9 @@ Halves
 ~~~~~~
 
 Each buffer half is empty, filling, complete or processing. The combiner fills the half that the
-sequencer offers. On the occasion's first beat the sequencer copies every register field that
-affects results into the half's configuration snapshot, together with the occasion number. An
-abandoned occasion returns its half to empty, and the next occasion fills the same half. After the
+sequencer offers. The first occasion after a core reset fills half 0. On the occasion's first beat
+the sequencer copies every register field that affects results into the half's configuration
+snapshot, together with the occasion number. An abandoned occasion returns its half to empty, and the next occasion fills the same half. After the
 last beat is accepted the sequencer offers the other half, and the half becomes complete when its
 excision pass ends, with the kept count and final threshold added to its snapshot. The sequencer
 processes complete halves in the order in which they were filled, and a half is empty again after

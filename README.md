@@ -33,7 +33,7 @@ the specification's, and a goal holds for the release that the row names.
 | SLVT share | at most 32% | 5.9% (RVT 73.1%) | 8.4% | 13.2% | 9.6% |
 | Static drop at SS, stated / shifted bumps | 3% per rail | 2.02%, 2.37% / 2.59%, 2.06% | 2.28%, 2.50% / 2.92%, 2.10% | 2.19%, 2.56% / 2.80%, 2.21% | 1.74%, 2.17% / 2.55%, 1.86% |
 | Skew over every sink (own) | at most 60 ps | 42.2 ps | 34.9 ps | 34.4 ps | 25.6 ps |
-| Lane cycles an occasion, lanes | at most 264,765 | 131,072 x 2 | 131,072 x 2 | 131,072 x 2 | 262,143 x 1 |
+| Lane cycles an occasion, lanes | at most 264,765 | 131,072 x 2 | 131,072 x 2 | 131,072 x 2 | 262,144 x 1 (262,143 between two summaries in the bench) |
 | Die | 3:2 outline | 247.590 x 165.780 um | 247.590 x 165.780 um | 247.590 x 165.780 um | 214.380 x 143.640 um |
 | Router DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 11 runs, 99.8% and 99.7% | 11 runs, 99.8% and 99.7% | 11 runs, 99.8% and 99.7% | 11 runs, 99.8% and 99.7% |
