@@ -17,7 +17,7 @@ bench:
 
 # the unit testbenches in Verilator: the control units, the front end, the model, the lane, the
 # power stage's Booth coders and squarer, and the report path under a core reset
-UNIT_BENCHES := control front model lane booth report_reset
+UNIT_BENCHES := control front model lane booth report_reset held_start
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))

@@ -161,10 +161,13 @@ through the specification and the RTL as they stand.
      - The plan did not say which occasion a register write affects, so a root count change in
        sustained traffic could cut an occasion short or make it overrun.
      - medium
-     - Every field that affects results is copied at an occasion's first beat and travels with it
-       through excision, the lanes and the detector.
-     - Bench ``+test=registers`` (write during an occasion)
-     - closed: ``registers`` passes
+     - Every field that affects results is copied when the port accepts an occasion's first beat,
+       waits with that beat while it waits for a half, and travels with the occasion through
+       excision, the lanes and the detector.
+     - Bench ``+test=registers`` (write during an occasion); unit bench ``held_start_tb`` (write
+       acknowledged while the first beat is held behind two busy halves, and behind a broken
+       occasion)
+     - closed: ``registers`` and ``held_start_tb`` pass
 
 Power grid review
 -----------------

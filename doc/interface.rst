@@ -274,10 +274,11 @@ When requests meet
    * - Case
      - Outcome
    * - A configuration write during an occasion
-     - The fields are copied at each occasion's first beat. A write acknowledged before that beat
-       is accepted applies to the occasion; a write that completes in the same core cycle or later
-       applies to the next one. The occasion in progress keeps its copy through excision, the lanes
-       and the detector.
+     - The fields are copied when the port accepts each occasion's first beat. A write
+       acknowledged before that beat is accepted applies to the occasion. A write requested after
+       that beat is accepted applies to the next occasion. A write requested before it and
+       acknowledged after it applies to either, with all its fields. The occasion keeps its copy
+       while its first beat waits for a half, and through excision, the lanes and the detector.
    * - A read of a live counter or status register
      - Returns the value of the core cycle in which the read is performed.
    * - A write to ``SEQUENCE_ERRORS`` in the cycle of a sequence error
@@ -310,6 +311,12 @@ occasion. It rises within seven ``core_clk`` edges after ``core_rst_n`` rises. T
 profiles and every occasion in progress are lost, and the first occasion after the reset writes the
 statistic without blending. While the register port is in reset ``reg_ack`` is low. A core reset
 does not disturb the register port, and a register port reset does not disturb the core.
+
+The register port withdraws its request to the core as soon as ``reg_rst_n`` falls, and the rest of
+the port, ``reg_ack`` included, is cleared at the third rising edge of ``reg_clk`` after that. A
+core reset that overlaps a register reset therefore ends with no request from the port, whatever
+state the port powered up in, and a request that stands across a core reset alone is performed
+once after it.
 
 A core reset reaches the report stream at the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, since the synchronizer asserts at once and the reset then passes two reset

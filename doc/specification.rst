@@ -270,9 +270,14 @@ Halves
 ~~~~~~
 
 Each buffer half is empty, filling, complete or processing. The combiner fills the half that the
-sequencer offers. The first occasion after a core reset fills half 0. On the occasion's first beat
-the sequencer copies every register field that affects results into the half's configuration
-snapshot, together with the occasion number. An abandoned occasion returns its half to empty, and the next occasion fills the same half. After the
+sequencer offers. The first occasion after a core reset fills half 0. When the ingest queues an
+occasion's first beat, in the core cycle after the port accepted it, the sequencer copies every
+register field that affects results, and the half's configuration snapshot takes that copy,
+together with the occasion number, when the combiner starts the fill. The first beat can wait for
+a half for up to a whole occasion's processing, and the copy waits with it. One copy serves every
+first beat that can wait in the ingest pipeline, since that pipeline holds at most five beats and
+a later first beat can reach it before an earlier one starts its fill only when the earlier
+occasion was broken within them. An abandoned occasion returns its half to empty, and the next occasion fills the same half. After the
 last beat is accepted the sequencer offers the other half, and the half becomes complete when its
 excision pass ends, with the kept count and final threshold added to its snapshot. The sequencer
 processes complete halves in the order in which they were filled, and a half is empty again after

@@ -2,7 +2,8 @@
 // the occasion order (symbol, beam, occasion number, and TLAST on tone 138, with the tone counted
 // here), and queues the beats that the combiner must see. Breaks pulse sequence_error and pass on an
 // abort, and beats outside an occasion are dropped. TREADY is a register fed from the queue level,
-// so the queue keeps room for the two beats that can still arrive after it fills.
+// so the queue keeps room for the two beats that can still arrive after it fills. start_accepted
+// marks the cycle in which an occasion's first beat enters the queue.
 module ingest (
   input  logic        clock,
   input  logic        reset,
@@ -25,6 +26,7 @@ module ingest (
   output logic [3:0]  beat_symbol,
   output logic [7:0]  beat_occasion,
 
+  output logic        start_accepted,
   output logic        sequence_error
 );
 
@@ -116,6 +118,10 @@ module ingest (
   end
 
   assign push = push_data | push_abort;
+
+  // An occasion's first beat enters the queue in the cycle after the port accepted it, and the
+  // sequencer takes the configuration copy for that occasion then.
+  assign start_accepted = push_start;
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -98,6 +98,7 @@ module prach #(
   logic [3:0]  beat_beam;
   logic [3:0]  beat_symbol;
   logic [7:0]  beat_occasion;
+  logic        start_accepted;
   logic        sequence_error;
 
   ingest u_ingest (
@@ -119,6 +120,7 @@ module prach #(
     .beat_beam      (beat_beam),
     .beat_symbol    (beat_symbol),
     .beat_occasion  (beat_occasion),
+    .start_accepted (start_accepted),
     .sequence_error (sequence_error)
   );
 
@@ -317,6 +319,7 @@ module prach #(
     .config_root_base      (config_root_base),
     .config_window_log     (config_window_log),
     .config_threshold      (config_threshold),
+    .start_accepted        (start_accepted),
     .fill_available        (fill_available),
     .fill_half             (fill_half),
     .fill_start            (fill_start),
@@ -463,6 +466,7 @@ module prach #(
   reg_port u_reg_port (
     .clock            (reg_clk),
     .reset            (reset_port),
+    .clear            (reg_reset_root),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

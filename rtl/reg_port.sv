@@ -2,9 +2,14 @@
 // A request is captured from the pin registers and offered to the core as a level with its fields
 // held, and the core's acknowledge comes back through a synchronizer. reg_ack follows the host's
 // four-phase handshake, and no request is taken while the core still shows an acknowledge.
+// The request to the core is also cleared at once by clear, the register reset synchronizer's
+// output, which rises as soon as reg_rst_n falls: the core's synchronizer then sees no request
+// when a core reset that overlaps the register reset ends, whatever state the port powered up in.
+// The synchronous reset, two register clock edges later, clears the rest of the port.
 module reg_port (
   input  logic        clock,
   input  logic        reset,
+  input  logic        clear,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -55,12 +60,24 @@ module reg_port (
     .data_out (acknowledge_seen)
   );
 
+  // request to the core, cleared at once by clear
+  always_ff @(posedge clock or posedge clear) begin
+    if (clear) begin
+      core_request <= 1'b0;
+    end else if (reset) begin
+      core_request <= 1'b0;
+    end else if ((state == PORT_IDLE) & pin_request & ~acknowledge_seen) begin
+      core_request <= 1'b1;
+    end else if ((state == PORT_REQUEST) & acknowledge_seen) begin
+      core_request <= 1'b0;
+    end
+  end
+
   // handshake
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= PORT_SETTLE;
       settle_count <= 2'd0;
-      core_request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       case (state)
@@ -71,14 +88,11 @@ module reg_port (
             state <= PORT_IDLE;
         end
         PORT_IDLE: begin
-          if (pin_request & ~acknowledge_seen) begin
-            core_request <= 1'b1;
+          if (pin_request & ~acknowledge_seen)
             state <= PORT_REQUEST;
-          end
         end
         PORT_REQUEST: begin
           if (acknowledge_seen) begin
-            core_request <= 1'b0;
             reg_ack <= 1'b1;
             state <= PORT_ACKNOWLEDGE;
           end

@@ -1,5 +1,6 @@
 // Occasion sequencer for the buffer halves, rounds, frames and the drain.
-// Each half keeps its state and a copy of the configuration taken at the occasion's first beat.
+// Each half keeps its state and a copy of the configuration taken when the port accepted the
+// occasion's first beat.
 // Complete halves are processed in fill order as rounds of 16 beam frames, and a descriptor of every
 // frame waits in a short queue until its output side reaches the lanes' profile controls.
 // lane_run moves all of it, and the sequencer only stops at a frame boundary after the drain.
@@ -18,6 +19,8 @@ module sequencer #(
   input  logic [7:0]                 config_root_base,
   input  logic [3:0]                 config_window_log,
   input  logic [23:0]                config_threshold,
+
+  input  logic                       start_accepted,
 
   output logic                       fill_available,
   output logic                       fill_half,
@@ -112,6 +115,17 @@ module sequencer #(
       wrap_root = sum[7:0];
   endfunction
 
+  // the configuration copy of the latest first beat that the port accepted
+  logic [2:0]       accepted_m;
+  logic [2:0]       accepted_b;
+  logic [2:0]       accepted_stat_shift;
+  logic             accepted_stat_hold;
+  logic [27:0]      accepted_m_init;
+  logic [6:0]       accepted_root_count;
+  logic [7:0]       accepted_root_base;
+  logic [3:0]       accepted_window_log;
+  logic [23:0]      accepted_threshold;
+
   // half states and snapshots
   logic [1:0][2:0]  half_state;
   logic [1:0][2:0]  snapshot_m;
@@ -184,6 +198,30 @@ module sequencer #(
   assign fill_m_init = snapshot_m_init[fill_half];
   assign excision_occasion = snapshot_occasion[excision_slot];
 
+  // The copy is taken when the ingest queues an occasion's first beat, one cycle after the port
+  // accepted it, and the half's snapshot takes it when the combiner starts the fill, which may be
+  // a whole occasion's processing later. A write performed by the register file before the copy
+  // applies to the occasion, one performed after it to the next. The ingest pipeline holds at
+  // most five beats (the pin register and four queue entries), and an occasion has 26,688, so a
+  // later first beat can enter the queue before an earlier one starts its fill only when the
+  // earlier occasion was broken within those beats. Its abort then empties the half before its
+  // last beam, where the combiner and the excision unit first use a snapshot, and the later
+  // occasion's fill takes the copy of its own first beat. One copy therefore serves every first
+  // beat that can wait in the pipeline.
+  always_ff @(posedge clock) begin
+    if (start_accepted) begin
+      accepted_m <= config_m;
+      accepted_b <= config_b;
+      accepted_stat_shift <= config_stat_shift;
+      accepted_stat_hold <= config_stat_hold;
+      accepted_m_init <= config_m_init;
+      accepted_root_count <= config_root_count;
+      accepted_root_base <= config_root_base;
+      accepted_window_log <= config_window_log;
+      accepted_threshold <= config_threshold;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset)
       fill_half <= 1'b0;
@@ -226,15 +264,15 @@ module sequencer #(
         snapshot_threshold[h] <= 24'h000100;
         snapshot_occasion[h] <= 8'd0;
       end else if (fill_start & (fill_half == h)) begin
-        snapshot_m[h] <= config_m;
-        snapshot_b[h] <= config_b;
-        snapshot_stat_shift[h] <= config_stat_shift;
-        snapshot_stat_hold[h] <= config_stat_hold;
-        snapshot_m_init[h] <= config_m_init;
-        snapshot_root_count[h] <= config_root_count;
-        snapshot_root_base[h] <= config_root_base;
-        snapshot_window_log[h] <= config_window_log;
-        snapshot_threshold[h] <= config_threshold;
+        snapshot_m[h] <= accepted_m;
+        snapshot_b[h] <= accepted_b;
+        snapshot_stat_shift[h] <= accepted_stat_shift;
+        snapshot_stat_hold[h] <= accepted_stat_hold;
+        snapshot_m_init[h] <= accepted_m_init;
+        snapshot_root_count[h] <= accepted_root_count;
+        snapshot_root_base[h] <= accepted_root_base;
+        snapshot_window_log[h] <= accepted_window_log;
+        snapshot_threshold[h] <= accepted_threshold;
         snapshot_occasion[h] <= fill_occasion;
       end
     end

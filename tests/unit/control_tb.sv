@@ -76,6 +76,7 @@ module control_tb;
   reg_port u_reg_port (
     .clock            (reg_clock),
     .reset            (port_reset),
+    .clear            (port_reset),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -361,6 +362,7 @@ module control_tb;
 
   logic        fill_available;
   logic        fill_half;
+  logic        start_accepted = 1'b0;
   logic        fill_start = 1'b0;
   logic        fill_abort = 1'b0;
   logic        fill_complete = 1'b0;
@@ -444,6 +446,7 @@ module control_tb;
     .config_threshold      (config_threshold),
     .fill_available        (fill_available),
     .fill_half             (fill_half),
+    .start_accepted        (start_accepted),
     .fill_start            (fill_start),
     .fill_abort            (fill_abort),
     .fill_complete         (fill_complete),
@@ -1042,6 +1045,9 @@ module control_tb;
     if (abort_first) begin
       @(negedge core_clock);
       config_root_count = 7'd2;
+      start_accepted = 1'b1;
+      @(negedge core_clock);
+      start_accepted = 1'b0;
       fill_occasion = 8'(next_occasion);
       fill_start = 1'b1;
       @(negedge core_clock);
@@ -1066,7 +1072,9 @@ module control_tb;
     config_stat_shift = 3'((next_occasion + 5) % 8);
     config_stat_hold = 1'((next_occasion / 3) % 2);
     config_m_init = 28'(next_occasion * 4099);
+    start_accepted = 1'b1;
     @(negedge core_clock);
+    start_accepted = 1'b0;
     fill_occasion = 8'(next_occasion);
     fill_start = 1'b1;
     @(negedge core_clock);
