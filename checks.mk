@@ -106,13 +106,32 @@ RESET_DESIGN ?=
 # the core clock period of the simulation (release 1.2's unless a grade names its own)
 RESET_PERIOD_NS ?= 0.666
 
+# A release's netlist (its routed final.v) runs the same cases where RESET_NETLIST names it.
+RESET_NETLIST ?=
+
+RESET_TESTBENCHES := --testbench tests/reset_tb.sv --testbench tests/reset_request_tb.sv
+
+# resets from power-up, then from a register port that powers up holding a write request, with
+# the resets in three orders; $(1) is the output folder
+reset_runs = \
+	--simulate "four_state=$(call check_simulate,$(1)/files.f,reset_tb,1)" \
+	--simulate "random_start_1=$(call check_simulate,$(1)/files.f,reset_tb,1,prach)" \
+	--simulate "random_start_2=$(call check_simulate,$(1)/files.f,reset_tb,2,prach)" \
+	--simulate "random_start_3=$(call check_simulate,$(1)/files.f,reset_tb,3,prach)" \
+	--simulate "request_together=$(call check_simulate,$(1)/files.f,reset_request_tb,1) +order=together" \
+	--simulate "request_reg_first=$(call check_simulate,$(1)/files.f,reset_request_tb,1) +order=reg_first" \
+	--simulate "request_core_first=$(call check_simulate,$(1)/files.f,reset_request_tb,1) +order=core_first" \
+	--simulate "request_together_random=$(call check_simulate,$(1)/files.f,reset_request_tb,1,prach) +order=together +acknowledge_low" \
+	--simulate "request_reg_first_random=$(call check_simulate,$(1)/files.f,reset_request_tb,2,prach) +order=reg_first +acknowledge_low" \
+	--simulate "request_core_first_random=$(call check_simulate,$(1)/files.f,reset_request_tb,3,prach) +order=core_first +acknowledge_low"
+
 reset-sim:
-	python3 scripts/reset_sim.py --out $(CHECKS)/reset $(if $(RESET_RTL),--rtl $(RESET_RTL)) \
+	verdict=0; python3 scripts/reset_sim.py --out $(CHECKS)/reset $(if $(RESET_RTL),--rtl $(RESET_RTL)) \
 	  $(if $(RESET_DESIGN),--design $(RESET_DESIGN)) --define CORE_PERIOD_NS=$(RESET_PERIOD_NS) \
-	  --simulate "four_state=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1)" \
-	  --simulate "random_start_1=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,1,prach)" \
-	  --simulate "random_start_2=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,2,prach)" \
-	  --simulate "random_start_3=$(call check_simulate,$(CHECKS)/reset/files.f,reset_tb,3,prach)"
+	  $(RESET_TESTBENCHES) $(call reset_runs,$(CHECKS)/reset) || verdict=1; \
+	$(if $(RESET_NETLIST),python3 scripts/reset_sim.py --out $(CHECKS)/reset_netlist --netlist $(RESET_NETLIST) \
+	  --define CORE_PERIOD_NS=$(RESET_PERIOD_NS) $(RESET_TESTBENCHES) \
+	  $(call reset_runs,$(CHECKS)/reset_netlist) || verdict=1;) exit $$verdict
 
 # flat port timing at each corner from the views' own constraints, then the views against it
 port_timing = CHECK_CORNER=$(1) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(2) PORT_REPORT=$(3) \
@@ -186,6 +205,11 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	$(EXPECT_FAILURE) 'FAIL  reset four_state' python3 scripts/reset_sim.py --out $(SELFTEST)/reset \
 	  --rtl $(SELFTEST)/rtl \
 	  --simulate "four_state=$(call check_simulate,$(SELFTEST)/reset/files.f,reset_tb,1)"
+	cp rtl/report_output.sv $(SELFTEST)/rtl/
+	scripts/apply_case.sh tests/cases/reset_port_unclear.sed rtl/prach.sv $(SELFTEST)/rtl/prach.sv
+	$(EXPECT_FAILURE) 'FAIL  reset request_together' python3 scripts/reset_sim.py --out $(SELFTEST)/reset_request \
+	  --rtl $(SELFTEST)/rtl $(RESET_TESTBENCHES) \
+	  --simulate "request_together=$(call check_simulate,$(SELFTEST)/reset_request/files.f,reset_request_tb,1) +order=together"
 	$(call port_timing,SS,$(VIEWS)/prach_undriven_SS.sdc,$(SELFTEST)/views/good/port_timing_SS.txt)
 	scripts/apply_case.sh tests/cases/views_band_blocked.sed $(VIEWS)/prach.lef $(SELFTEST)/views/band_blocked.lef
 	$(EXPECT_FAILURE) 'FAIL  M7 bands free in the LEF' $(check_views) --corners SS \

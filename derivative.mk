@@ -56,11 +56,13 @@ derivative-reset-sim:
 	$(MAKE) reset-sim CHECKS=build/checks-1lane RESET_DESIGN=$(DERIVATIVE_DESIGN)
 
 # the derivative's own checks, with its ingest pin group: 51 pins within 10 um, inside the span of
-# the floorplan settings (ingest_pin_span), beside the ingest registers
+# the floorplan settings (ingest_pin_span), beside the ingest registers; the reset simulation runs
+# on its routed netlist too
 INGEST_GROUP := --ingest-group 10 --ingest-span 26 48
 DERIVATIVE_CHECK_VARS = BUILD=$(DERIVATIVE_BUILD) SIGNOFF_OUT=build/signoff/prach_1lane \
 	CHECKS=build/checks-1lane REPORTS=build/reports-1lane UNSCANNED=spare_ UNCLOCKED=spare_ \
 	CHECK_MISSES=tests/misses_1lane FLOORPLAN_FLAGS="$(INGEST_GROUP)" RESET_DESIGN=$(DERIVATIVE_DESIGN) \
+	RESET_NETLIST=$(DERIVATIVE_BUILD)/final.v \
 	CELLS_FLAGS="--limits signoff/prach_1lane.limits.toml --planned 51000"
 
 derivative-checks:

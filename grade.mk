@@ -49,11 +49,12 @@ grade-unit-timing: grade-synth
 	  OUT=$(GRADE_BUILD)/unit_timing.txt scripts/layout_check.sh $(GRADE_BUILD)/unit_timing.log \
 	  $(check_layout) scripts/unit_timing.tcl
 
-# the grade's own checks: its constraints, its spares, its period, and release 1.2's LEF as the
-# reference of its views
+# the grade's own checks: its constraints, its spares, its period, its routed netlist in the reset
+# simulation, and release 1.2's LEF as the reference of its views
 GRADE_CHECK_VARS = BUILD=$(GRADE_BUILD) FLOW_SDC_FUNC=constraints/func_1g6.sdc \
 	FLOW_SDC_SHIFT=constraints/shift_1g6.sdc SIGNOFF_OUT=build/signoff/prach_1g6 CHECKS=build/checks-1g6 \
-	REPORTS=build/reports-1g6 RESET_PERIOD_NS=0.625 UNSCANNED=spare_ UNCLOCKED=spare_ \
+	REPORTS=build/reports-1g6 RESET_PERIOD_NS=0.625 RESET_NETLIST=$(GRADE_BUILD)/final.v \
+	UNSCANNED=spare_ UNCLOCKED=spare_ \
 	REFERENCE_LEF=$(METAL)/views/prach.lef CHECK_MISSES=tests/misses_1g6
 
 .PHONY: grade-views grade-checks grade-checks-selftest grade-hold-buffers

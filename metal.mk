@@ -115,7 +115,7 @@ METAL_CHECK_VARS = BUILD=$(REL10) ROUTED_DEF=$(METAL)/final.def SCAN_DEF=$(METAL
 	FINAL_NETLIST=$(METAL)/final.v FINAL_SPEF=$(METAL)/final.spef FLOW_SPEF=$(METAL)/final.spef \
 	CLOCK_DEF=$(METAL)/final.def CLOCK_SPEF=$(METAL)/final.spef VIEWS=$(METAL)/views \
 	SIGNOFF_OUT=build/signoff/prach_metal CHECKS=build/checks-metal REPORTS=build/reports-metal \
-	RESET_DESIGN=design_1v2.json CHECK_RTL=$(REL12)/src/rtl FLOORPLAN_CHECK_DEF=$(METAL)/final.def UNSCANNED=spare_ UNCLOCKED=spare_
+	RESET_DESIGN=design_1v2.json CHECK_MISSES=tests/misses_1v2 CHECK_RTL=$(REL12)/src/rtl FLOORPLAN_CHECK_DEF=$(METAL)/final.def UNSCANNED=spare_ UNCLOCKED=spare_
 
 metal-checks:
 	$(MAKE) -k -f checks.mk $(METAL_CHECK_VARS) checks

@@ -65,14 +65,16 @@ Checks
      - Each bit leaves ``scan_out[i]`` exactly the chain's length later, inverted as the chain
        inverts, and no bit is unknown
    * - ``reset-sim``
-     - RTL of ``design.json`` (or of ``RESET_DESIGN``), ``tests/reset_tb.sv``
+     - RTL of ``design.json`` (or of ``RESET_DESIGN``), and the netlist that ``RESET_NETLIST``
+       names, ``tests/reset_tb.sv`` and ``tests/reset_request_tb.sv``
      - Control outputs (``ing_tready``, ``rpt_tvalid``, ``rpt_tlast``, ``reg_ack``) after both
        resets are held for their minimum length of 8 cycles of their clock, then 400
        ``reg_clk`` cycles of idle ports. One run from an unknown state and three from random
-       two-state starts
+       two-state starts. Six more runs start with a write request held in the register port
+       (see below)
      - Never X or Z after the reset. ``ing_tready`` and ``rpt_tvalid`` low at the end of the
        core reset and ``reg_ack`` at the end of the register port reset (interface
-       specification, Resets)
+       specification, Resets). For the request runs, the items below
    * - ``check-views``
      - hand-off views in ``build/flow/views``, final DEF, netlist, database and parasitics
      - LEF size and pins against the DEF, the bands free of M7 obstruction and the rest of M7
@@ -138,6 +140,80 @@ the earliest to the latest sink must stay within 60 ps (9% of the 666.7 ps perio
 is taken at SS without the derates of the constraints, so the figures are those of the tree
 itself. Before routing the parasitics are the flow's placement estimates, so a result close to
 the bound must be confirmed on the final database.
+
+Resets with a held register request
+-----------------------------------
+
+The register port can power up in its request state, offering the core a write that no host
+made. Its request must be gone before a core reset that overlaps the register port reset ends,
+or the register file performs it once the core is out of reset. The port therefore clears the
+request as soon as ``reg_rst_n`` falls, from the register reset synchronizer's output. The
+request runs start the block in that state and check that nothing of it reaches the register
+file.
+
+.. list-table:: Power-up state
+   :header-rows: 1
+
+   * - Register
+     - Value
+   * - ``u_reg_port.state``
+     - ``PORT_REQUEST``
+   * - ``u_reg_port.core_request``, ``core_write``
+     - 1
+   * - ``u_reg_port.core_address``
+     - 0x0014 (``DETECTOR_THRESHOLD``)
+   * - ``u_reg_port.core_wdata``
+     - 1
+   * - ``u_reg_reset_sync.stage3``, ``reg_reset_trunk``, ``reset_port``
+     - 0
+   * - ``u_reg_port.u_acknowledge_sync``, all three stages
+     - 0 in the random runs only
+
+Every other register starts unknown, or random in the ``_random`` runs. The random runs need the
+acknowledge synchronizer low, because a start that shows an acknowledge lets the port drop the
+request at its first edge and the case is never exercised. The testbench forces the values and
+gives ``reg_clk`` two edges, at 10 ps and 30 ps, before it releases them, since a netlist's flop
+models take a value only through their D pins. ``scripts/reset_sim.py`` writes the forces into
+``reset_hooks.sv`` beside the file list, onto the registers of the RTL or onto the D pins of a
+netlist's flops, whose names keep the RTL's through synthesis and layout. A netlist that lacks
+one of them fails the check.
+
+.. list-table:: Reset orders, each reset held for 8 cycles of its own clock
+   :header-rows: 1
+
+   * - Run
+     - ``reg_rst_n`` falls
+     - ``core_rst_n`` falls
+   * - ``request_together``
+     - 60 ps
+     - 65 ps
+   * - ``request_reg_first``
+     - 60 ps
+     - 65 ps plus 3 ``core_clk`` cycles
+   * - ``request_core_first``
+     - 20 ps before ``core_rst_n`` rises
+     - 65 ps
+
+Each order runs once from an unknown state and once from a random start (``_random``, seeds 1
+to 3). A run passes when all of the following hold:
+
+* ``reg_ack`` is never X or Z from the third ``reg_clk`` edge after ``reg_rst_n`` falls, and is
+  low from then until ``reg_rst_n`` rises.
+* ``ing_tready`` and ``rpt_tvalid`` are low while the core is in reset.
+* A read of ``DETECTOR_THRESHOLD``, started in the first ``reg_clk`` cycle after both resets,
+  returns its reset value 0x000100.
+* The register file performs no access that the host did not make. The testbench counts the
+  rising edges of the register file's acknowledge against its own accesses.
+* A write of 0x000123 made during a later core reset alone of 64 ``core_clk`` cycles is not
+  acknowledged while the core is in reset, is performed exactly once after it, and reads back.
+
+With ``RESET_NETLIST`` set, all ten runs repeat on that netlist (items ``reset netlist ...``,
+logs under ``reset_netlist``), with the cell models of every flavour that it uses. The grade and
+the derivative set it to their routed ``final.v`` in ``grade-checks`` and ``derivative-checks``,
+and any other release can pass its own (``make -f checks.mk reset-sim RESET_NETLIST=...``). A
+register port without the clear (the tree at 54249fe, and release 1.2) fails all six request
+runs, on the RTL and on the tree's synthesized netlist. Its RTL performs the held write, and in
+the four-state netlist ``reg_ack`` stays unknown.
 
 View arcs
 ---------
@@ -219,6 +295,10 @@ The hold-buffer bar has no edit: its bad input is release 1.2's routed layout (8
 buffers), which it must fail with ``hold buffers``, both in release 1.5's ``checks-selftest``
 (``HOLD_BUFFERS_BAD_DEF``) and in CI (``make lp-hold-buffers-selftest``).
 
+The request runs of the reset simulation have no case in ``checks-selftest``. They were seen to
+fail on a register port without the clear (see above), and ``reset_report_valid.sed`` covers
+only ``four_state``.
+
 The derivative's bump sources have a check of their own, ``make derivative-power-sources-check``,
 which writes both alignments again from the derivative's grid and fails while a committed file
 differs. It failed as expected on a copy with a changed line (run D2).
@@ -228,9 +308,9 @@ Running them
 
 The simulator and the layout tool are named only in ``tools/tools.mk`` (``check_simulate`` and
 ``check_layout``), and every check runs on at most ``CHECK_THREADS`` threads (2). The platform
-ships RVT cell models only, so the scan shift simulation uses copies renamed to the LVT and SLVT
-cells, made under ``build/checks``. The SRAMs are simulated with their models in
-``rtl/models``.
+ships RVT cell models only, so the scan shift and reset simulations of a netlist use copies
+renamed to the LVT and SLVT cells, made under ``build/checks``. The SRAMs are simulated with
+their models in ``rtl/models``.
 
 Release 1.5
 -----------
@@ -263,10 +343,12 @@ Release 1.2
 placement stages from ``build/rel10`` (which the later releases keep) and release 1.2's RTL in
 its patched copy: the reset simulation takes its sources from ``design_1v2.json``
 (``RESET_DESIGN``) and the floorplan check its synchronizers from ``build/rel12/src/rtl``
-(``CHECK_RTL``), so both still judge release 1.2 once the tree's RTL moves on. A spare
-flop is left out of the chain count and the clock check only while its clock pin is still on its
-cluster's tie net, so the flop that release 1.2 takes (``spare_r3c8_flop1``) is judged like any
-other scan flop and sink. Before that, both checks left out every flop named ``spare_``. On a copy
+(``CHECK_RTL``), so both still judge release 1.2 once the tree's RTL moves on. Release 1.2's
+register port does not clear its request when ``reg_rst_n`` falls, so its reset simulation fails
+the six request runs. A spare flop is left out of the chain count and the clock check only while
+its clock pin is still on its cluster's tie net, so the flop that release 1.2 takes
+(``spare_r3c8_flop1``) is judged like any other scan flop and sink. Before that, both checks
+left out every flop named ``spare_``. On a copy
 of release 1.2's DEF with that flop taken out of chain 6 (its successor back on its predecessor,
 its scan input on the tie net) the floorplan check fails ``every scan flop in one chain`` with
 15,824 of 15,825 chained, and it passes on the real DEF.
