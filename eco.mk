@@ -29,10 +29,8 @@ RELEASE_TREE_FILES := constraints/func.sdc tools/synth.tcl
 TREE_RTL_FILES := $(shell find rtl -type f 2>/dev/null | LC_ALL=C sort)
 
 # Release $(1)'s sources in $(2)/src: a copy of the tree's rtl/ with eco/release-$(1).rtl.patch
-# applied, and the tree's constraints and synthesis script beside it. The tree's synthesis of that
-# copy writes $(2)/synth.v and its stages, and the netlist must equal the one that the release
-# was laid out from (eco/release-netlists.sha256), or it is set aside and the chain stops.
-define release_synthesis
+# applied, and the tree's constraints and synthesis script beside it.
+define release_sources
 $(2)/src.inputs: $(TREE_RTL_FILES) eco/release-$(1).rtl.patch $(RELEASE_TREE_FILES) FORCE
 	$$(hash_inputs)
 
@@ -53,6 +51,13 @@ $(2)/synth.inputs: $(2)/src/.patched FORCE
 	@mkdir -p $$(@D)
 	{ echo "LANES=2"; (cd $(2)/src && sha256sum rtl/*.sv $(RELEASE_TREE_FILES)); } > $$@.new; \
 	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The tree's synthesis of release $(1)'s sources writes $(2)/synth.v and its stages, and the
+# netlist must equal the one that the release was laid out from (eco/release-netlists.sha256), or
+# it is set aside and the chain stops.
+define release_synthesis
+$(call release_sources,$(1),$(2))
 
 $(2)/synth.v: $(2)/synth.inputs eco/release-netlists.sha256
 	$$(call synthesize_tree,$(2),$(2)/src)

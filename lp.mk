@@ -1,8 +1,10 @@
-# Release 1.5, the power and area recovery of the 1.5 GHz block (prach_lp): release 1.2's own
-# synthesized netlist (build/rel12, from eco/release-1.2.rtl.patch) in a fresh layout at 667 ps,
-# in release 1.2's outline, pins and top grid, in its own folder. The Makefile includes this file.
+# Release 1.5.1, the power and area recovery of the 1.5 GHz block (prach_lp): the tree's RTL with
+# release 1.2's report output and SDF stages (eco/release-1.5.1.rtl.patch), synthesized in
+# build/rel151 and laid out afresh at 667 ps in release 1.2's outline, pins and top grid, in its
+# own folder. The Makefile includes this file.
 
 LP_BUILD := build/lp
+LP_SRC := build/rel151
 LP_REPORTS := build/reports-lp
 
 # ---------------------------------------------------------------------------------------
@@ -43,7 +45,7 @@ lp-baseline-hops: $(METAL)/final.def $(METAL)/final.spef
 # ---------------------------------------------------------------------------------------
 # The layout
 
-# RVT joins the layout's libraries; the synthesized netlist keeps release 1.2's LVT and SLVT.
+# RVT joins the layout's libraries; synthesis gives the netlist LVT and SLVT only.
 LP_VTS := L SL R
 LP_PINS := $(REL10)/final.def
 LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) GRADE=lp GRADE_SETTINGS=flow/settings/recovery_lp.tcl \
@@ -52,10 +54,21 @@ LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) GRADE=lp GRADE_SETTINGS=flow/settings/recove
 .PHONY: lp-synth lp-floorplan lp-place lp-cts lp-route lp-eco lp-recover lp-finish lp-views \
 	lp-picture lp-readme-picture
 
+# the release's sources and their synthesis, made again only when the sources' contents change
+$(eval $(call release_sources,1.5.1,$(LP_SRC)))
+
+$(LP_SRC)/synth.v: $(LP_SRC)/synth.inputs
+	$(call synthesize_tree,$(LP_SRC),$(LP_SRC)/src)
+
+$(LP_SRC)/stages/hints.lec: $(LP_SRC)/synth.v ;
+
+# the design file's list of sources (design_lp.json)
+LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
+
 ifneq ($(BUILD),$(LP_BUILD))
-# release 1.2's own netlist, checked against its checksum by its synthesis (eco.mk), copied so
-# that the layout's folder holds its start; the copy is made again only when it differs
-$(LP_BUILD)/synth.v: $(REL12)/synth.v
+# the netlist copied so that the layout's folder holds its start; the copy is made again only
+# when it differs
+$(LP_BUILD)/synth.v: $(LP_SRC)/synth.v
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 endif
@@ -88,21 +101,21 @@ lp-readme-picture: lp-picture
 .PHONY: lp-equivalence lp-equivalence-selftest lp-checks lp-checks-selftest lp-hold-buffers lp-hold-hops \
 	lp-cell-groups lp-hold-error
 
-# the routed netlist against release 1.2's RTL, with release 1.2's synthesis stages as hints
-lp-equivalence: $(REL12)/stages/hints.lec
+# the routed netlist against the release's RTL, with its synthesis stages as hints
+lp-equivalence: $(LP_SRC)/stages/hints.lec
 	test -s $(LP_BUILD)/final.v
-	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/final,,,$(REL12_RTL))
+	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(LP_SRC)/stages,build/equivalence-lp/final,,,$(LP_RTL))
 
-lp-equivalence-selftest: $(REL12)/stages/hints.lec
+lp-equivalence-selftest: $(LP_SRC)/stages/hints.lec
 	test -s $(LP_BUILD)/final.v
-	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(REL12)/stages,build/equivalence-lp/selftest,swap,,$(REL12_RTL))
+	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(LP_SRC)/stages,build/equivalence-lp/selftest,swap,,$(LP_RTL))
 
-# The own checks: release 1.2's RTL for the reset simulation and the synchronizers, release 1.2's
-# LEF as the reference of the views, the known miss of release 1.2's outline (tests/misses: its
-# netlist starts at 60.8% of the core), and the hold-buffer bar of the specification, with
+# The own checks: the release's RTL for the reset simulation and the synchronizers, release 1.2's
+# LEF as the reference of the views, the known miss of release 1.2's outline (tests/misses: the
+# netlist starts at about 61% of the core), and the hold-buffer bar of the specification, with
 # release 1.2's layout as the bad input of its self-test. RVT is among the cell libraries.
 LP_CHECK_VARS = BUILD=$(LP_BUILD) SIGNOFF_OUT=build/signoff/prach_lp CHECKS=build/checks-lp \
-	REPORTS=$(LP_REPORTS) RESET_DESIGN=design_1v2.json CHECK_RTL=$(REL12)/src/rtl UNSCANNED=spare_ \
+	REPORTS=$(LP_REPORTS) RESET_DESIGN=design_lp.json RESET_NETLIST=$(LP_BUILD)/final.v CHECK_RTL=$(LP_SRC)/src/rtl UNSCANNED=spare_ \
 	UNCLOCKED=spare_ REFERENCE_LEF=$(METAL)/views/prach.lef HOLD_BUFFERS_MAX=3000 \
 	HOLD_BUFFERS_BAD_DEF=$(METAL)/final.def
 
@@ -165,15 +178,15 @@ lp-hold-error: $(LP_BUILD)/detail_route.odb
 	python3 scripts/hold_estimate_error.py $(LP_ERROR)/func.tsv $(LP_ERROR)/shift.tsv --out $(LP_ERROR)/summary.txt
 
 # ---------------------------------------------------------------------------------------
-# Release 1.5 from an empty build folder: release 1.2's layout, held to its final DEF's and
+# Release 1.5.1 from an empty build folder: release 1.2's layout, held to its final DEF's and
 # netlist's checksums (and release 1.0's on the way), and its views first (the frozen start, the
-# reference LEF and the bad input of the hold-buffer self-test), then release 1.5's layout to GDS,
+# reference LEF and the bad input of the hold-buffer self-test), then release 1.5.1's layout to GDS,
 # views and picture, the equivalence check, the whole sign-off, the drop with the shifted bump
 # array, and the own checks, which run whatever the sign-off says.
 LP_CONFIG := signoff/prach_lp.toml
 .PHONY: signoff-lp
 signoff-lp:
-	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL) $(LP_BUILD)
+	rm -rf build/flow $(REL10) $(ECO) $(REL12) $(METAL) $(LP_SRC) $(LP_BUILD)
 	$(MAKE) THREADS=8 release-1.2 metal-finish metal-views
 	$(MAKE) THREADS=8 lp-finish lp-views lp-picture
 	$(MAKE) lp-equivalence

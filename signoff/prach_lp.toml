@@ -1,10 +1,11 @@
-# Sign-off configuration of the 1.5 GHz recovery (release 1.5): release 1.2's own RTL and netlist
-# in a fresh layout at 667 ps, in release 1.2's outline, pins and top grid.
+# Sign-off configuration of the 1.5 GHz recovery (release 1.5.1): the tree's RTL with release 1.2's
+# report output and SDF stages, in a fresh layout at 667 ps in release 1.2's outline, pins and top
+# grid.
 # The drop is judged with the chip's bump array as stated, and with -D bumps=_shifted with the
 # array shifted by half a pitch, the other alignment that the integration notes allow. The M9
 # straps are release 1.2's, so its bump sources serve.
 include = ["signoff/prach_lp.limits.toml", "signoff/power_sources$bumps.toml", "signoff/prach.common.toml"]
-design = "design_1v2.json"
+design = "design_lp.json"
 patience = 3
 
 # the layout folder; a copy of a run can be judged with -D layout=FOLDER
@@ -36,9 +37,8 @@ keep = ["pins", "pin_order", "outline", "ports"]
 layers = ["V8", "M9", "V9"]
 reason = "release 1.5 replaces release 1.2 in the same place of the chip, with the same LEF"
 
-# The power stage's Booth coder and the report FIFO are the same in release 1.2's RTL as in the
-# tree's, since release 1.2's patch changes only prach.sv, report_output.sv and sdf_stage.sv; the
-# unit benches of the tree's modules therefore stand for release 1.5's.
+# The power stage's Booth coder and the report FIFO are the tree's in this release, so the unit
+# benches of the tree's modules serve it.
 # Digit 5 of the power stage's Booth coder loses one term of its 'two' bit, which the top-level
 # bench cannot drive; the unit bench of the coder and the squarer catches it.
 [[fault]]
