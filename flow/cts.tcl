@@ -248,6 +248,64 @@ if {[info exists sram_clock_lead]} {
       estimate_parasitics -placement
     }
   }
+  # A whole level is 35 to 50 ps, more than the window between the earliest write register and
+  # the early limit. An SRAM buffer still late after the levels above is fed from the next level
+  # up through one step buffer, of the first of sram_clock_step_cells that brings its clock pins
+  # within the window, and stays where it was if none does.
+  if {[info exists sram_clock_step_cells]} {
+    set steps 0
+    dict for {buffer earliest} $write_arrival {
+      set sinks {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend sinks $iterm
+        }
+      }
+      set arrival [latest_arrival $sinks]
+      if {$arrival <= $earliest - $sram_clock_lead} continue
+      set feed [[$buffer findITerm A] getNet]
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+          || [[[$driver getInst] findITerm A] getNet] eq "NULL"} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+
+      set name [string map {_buffer _step} [$buffer getName]]
+      set step [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_step_cells 0]] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$step findITerm A] connect $upper
+      [$step findITerm Y] connect $net
+      lassign [$buffer getLocation] x y
+      $step setLocation $x $y
+      $step setPlacementStatus PLACED
+      sram_buffer_feed $buffer $net
+      set chosen {}
+      foreach master $sram_clock_step_cells {
+        $step swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set stepped [latest_arrival $sinks]
+        if {$stepped <= $earliest - $sram_clock_lead && $stepped >= $mean - $sram_clock_early_limit} {
+          set chosen $master
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        sram_buffer_feed $buffer $feed
+        odb::dbInst_destroy $step
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        puts [format "SRAM clock buffer %s %.1f ps after its earliest write register: no step within the window" \
+          [$buffer getName] [expr {$arrival - $earliest}]]
+        continue
+      }
+      set_dont_touch [get_cells $name]
+      incr steps
+      puts [format "SRAM clock buffer %s from %.1f to %.1f ps, earliest write register %.1f ps: fed from %s through %s" \
+        [$buffer getName] $arrival $stepped $earliest [$upper getName] $chosen]
+    }
+    puts "SRAM clock buffers fed through a step buffer: $steps"
+  }
+
   # the table of the SRAM clocks against their write registers
   set file [open $build/cts.sram_clocks.txt w]
   puts $file "# SRAM clock buffer, clock pin arrival before and after, earliest write register (ps, SS, estimated wires)"

@@ -6,6 +6,7 @@
 # (run S4: two hold buffers on the rpt_tready path left setup at +22.3 ps).
 source flow/load.tcl
 source flow/settings/route.tcl
+source tools/repair_scope.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
 load_stage [expr {[info exists ::env(FLOW_HOLD_INPUT)] ? $::env(FLOW_HOLD_INPUT) : "detail_route"}] FF
@@ -19,6 +20,6 @@ foreach scene [sta::get_scenes] {
 
 set before [cell_snapshot]
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_scope_options $eco_hold_scope]
 legalize_and_route $before eco_hold
 save_stage eco_hold

@@ -7,6 +7,7 @@
 # first hold ECO, and the sign-off judges them at each corner.
 source flow/load.tcl
 source flow/settings/route.tcl
+source tools/repair_scope.tcl
 source flow/eco_common.tcl
 set ::clock_tree_built 1
 load_stage eco_setup {SS FF}
@@ -16,6 +17,6 @@ report_stage eco_hold_final_routed
 
 set before [cell_snapshot]
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_scope_options $eco_hold_scope]
 legalize_and_route $before eco_hold_final
 save_stage eco_hold_final

@@ -18,7 +18,7 @@ report_stage global_route_unrepaired
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin {*}[setup_repair_scope_options $route_setup_scope]
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[hold_repair_scope_options $route_hold_scope]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.incremental.rpt
 

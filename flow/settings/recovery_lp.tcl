@@ -14,6 +14,10 @@ set scan_order_by_leaf 1
 # 63.5 ps.
 set sram_clock_lead 0
 set sram_clock_levels 3
+# A level is too coarse for the 25 ps window, and in run L3 five SRAMs stayed 17 to 26 ps late
+# and took 902 hold buffers at their pins. Those are fed from the level above through one step
+# buffer, the slowest first.
+set sram_clock_step_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 
 # power grid
 # The 1.6 GHz grade's M7 pairs every 2.7 um west of the bands, which keep release 1.2's places
@@ -39,6 +43,15 @@ set route_setup_scope failing
 set eco_hold_margin 2
 set cts_hold_margin 0
 set route_hold_margin -1
+
+# Once any end falls under its margin on the global routes, the repair pads every end near it:
+# on release 1.5.1's netlist 20 ends under -1 ps brought 622 buffers there (run L3a). The global
+# route's repair therefore takes only the ends under the margin, and the routed hold ECOs pad
+# the rest on extracted wires.
+set route_hold_scope missed
+# The routed hold ECOs likewise take only the ends under their margin: with 41 ends under 2 ps
+# after routing, padding every end near it added 978 buffers in run L3 (826 at SRAM write pins).
+set eco_hold_scope missed
 
 # ECO on the routed database
 # As in the 1.6 GHz grade: the flow reads setup about 5 ps worse than the sign-off, and a larger

@@ -6,6 +6,9 @@ set route_setup_margin 5
 # what the global route's setup repair may change: all cells, or only those of failing paths
 # (tools/repair_scope.tcl); a configuration may narrow it
 set route_setup_scope all
+# which ends the global route's hold repair takes: every end near its margin, or only those under
+# it (tools/repair_scope.tcl); a configuration may narrow it
+set route_hold_scope all
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed database
@@ -14,3 +17,5 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # repaired at FF alone, where the flow and the sign-off agree, to 5 ps.
 set eco_setup_margin 28
 set eco_hold_margin 5
+# which ends the routed hold ECOs take, as the global route's: all near the margin, or only under it
+set eco_hold_scope all
