@@ -26,21 +26,21 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	tests/unit/run_$*.sh
 
 # sources only: the lock, the design description, the bench, coverage and mutants, on the tree's
-# RTL at the grade's period, on release 1.2's RTL, which its design file names in its patched
+# RTL at the grade's period, on release 1.5.1's RTL, which its design file names in its patched
 # copy, and on the derivative's one lane
-ci-bench: $(REL12)/src/.patched
+ci-bench: $(LP_SRC)/src/.patched
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-1g6
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-lp
 	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-1lane
 
 # releases 1.0 and 1.1 rebuilt from their RTL patches, release 1.2's metal-only change on them,
 # its GDS and hand-off views; then the grade to GDS and its views, the derivative through
-# placement, and release 1.5 through detailed routing
+# placement, and release 1.5.1 to GDS
 ci-flow:
 	$(MAKE) THREADS=8 metal-finish metal-views
 	$(MAKE) THREADS=8 grade-finish grade-views
 	$(MAKE) THREADS=8 derivative-place
-	$(MAKE) THREADS=8 lp-route
+	$(MAKE) THREADS=8 lp-finish
 
 # constraints and taps on the placed designs: the grade's, and release 1.2's, which is release
 # 1.1's and stays as it is
@@ -50,10 +50,11 @@ ci-early: ci-flow
 	signoff run $(DERIVATIVE_CONFIG) --early $(DERIVATIVE_BUILD)/detail_place.def --out build/signoff-early-1lane
 	signoff run $(LP_CONFIG) --early $(LP_BUILD)/detail_place.def --out build/signoff-early-lp
 
-# legality, supplies, routing and slack of the routed designs; what fails must be pending
+# legality, supplies, routing and slack of every routed design; what fails must be pending
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-1g6
 	signoff run $(RELEASE_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	signoff run $(LP_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-lp
 
 ci-checks: ci-flow
 	$(MAKE) -f checks.mk $(GRADE_CHECK_VARS) check-floorplan check-cells check-views checks-selftest
@@ -67,6 +68,7 @@ ci-checks: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) grade-equivalence grade-equivalence-selftest
 	$(MAKE) metal-equivalence metal-equivalence-selftest
+	$(MAKE) lp-equivalence lp-equivalence-selftest
 
 ci: ci-bench unit ci-early ci-layout ci-equivalence ci-checks
 

@@ -58,17 +58,17 @@ which is the project's sign-off. The tool invocations live in ``tools/``.
    * - ``make signoff-1lane``
      - Release 1.4 from an empty folder of its own, its whole sign-off (``signoff/prach_1lane.toml``, with its two planted faults), the drop with the shifted bumps and its own checks
    * - ``make lp-finish``, ``make lp-views``, ``make lp-picture``
-     - Release 1.5 (the 1.5 GHz recovery) through the GDS, its hand-off views or its picture in ``build/lp``, on release 1.2's netlist with RVT among the libraries (``lp.mk``)
+     - Release 1.5.1 (the 1.5 GHz recovery) through the GDS, its hand-off views or its picture in ``build/lp``, on its own netlist (``build/rel151``, from ``eco/release-1.5.1.rtl.patch``) with RVT among the libraries (``lp.mk``)
    * - ``make lp-place``, ``make lp-route``, ``make lp-recover``
-     - Release 1.5 through placement, detailed routing, or the threshold-voltage recovery
+     - Release 1.5.1 through placement, detailed routing, or the threshold-voltage recovery
    * - ``make lp-equivalence``, ``make lp-checks``, ``make lp-checks-selftest``
-     - Release 1.5's routed netlist against release 1.2's RTL, its own checks (with the hold-buffer bar of 3,000), and their bad-input cases
+     - Release 1.5.1's routed netlist against its RTL, its own checks (with the hold-buffer bar of 3,000 and the reset simulation on its routed netlist), and their bad-input cases
    * - ``make lp-baseline``
      - Release 1.2's layout read by cause: hold buffers by hop, cell area by group and Vt, power by unit and group from a sign-off power table (run L0)
    * - ``make lp-hold-buffers``, ``make lp-hold-hops``, ``make lp-cell-groups``, ``make lp-hold-error``
-     - Release 1.5's hold buffers by cause and by hop, its cell area and power by group, and the hold estimates' error against the extraction (runs L1)
+     - Release 1.5.1's hold buffers by cause and by hop, its cell area and power by group, and the hold estimates' error against the extraction
    * - ``make signoff-lp``
-     - Release 1.5 from an empty build folder: release 1.2 rebuilt to its checksums and its views, release 1.5 to GDS and views, the equivalence check, the whole sign-off (``signoff/prach_lp.toml``, with two planted faults), the drop with the shifted bumps and the own checks
+     - Release 1.5.1 from an empty build folder: release 1.2 rebuilt to its checksums and its views, release 1.5.1 to GDS and views, the equivalence check, the whole sign-off (``signoff/prach_lp.toml``, with two planted faults), the drop with the shifted bumps and the own checks
 
 The test command, which CI runs through ``.ci/run``, is:
 
@@ -76,14 +76,14 @@ The test command, which CI runs through ``.ci/run``, is:
 
     make ci
 
-It runs ``signoff run --only lock,design,bench,coverage,mutants`` on the three configurations (the
-grade's at 625 ps, release 1.2's, and the derivative's at one lane; release 1.5 has release 1.2's
-RTL and testbench), the unit testbenches (``make unit``), the chain of releases 1.0 to 1.2 and the
-grade through the GDS and the hand-off views, the derivative through placement, release 1.5
-through detailed routing, ``signoff run --early`` on each placed DEF, the sign-off's layout,
-timing and ``frozen`` checks on both routed designs, the own equivalence proof and its self-test
-on both, the floorplan, cell, view and self-test checks of our own (the derivative's floorplan
-check with its ingest group and its bad-input cases, release 1.5's floorplan check and its
+It runs ``signoff run --only lock,design,bench,coverage,mutants`` on three configurations (the
+grade's at 625 ps, release 1.5.1's, and the derivative's at one lane), the unit testbenches
+(``make unit``), the chain of releases 1.0 to 1.2 and the grade through the GDS and the hand-off
+views, the derivative through placement, release 1.5.1 through the GDS, ``signoff run --early`` on
+each placed DEF, the sign-off's layout, timing and ``frozen`` checks on the three routed designs
+(release 1.2, the grade and release 1.5.1), the own equivalence proof and its self-test on the
+three, the floorplan, cell, view and self-test checks of our own (the derivative's floorplan
+check with its ingest group and its bad-input cases, release 1.5.1's floorplan check and its
 hold-buffer bar on release 1.2's layout as the bad input), and the checks that the grade's
 constraints, the release patches and the derivative's bump sources are current.
 
