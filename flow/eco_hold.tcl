@@ -18,6 +18,30 @@ foreach scene [sta::get_scenes] {
     >> $build/eco_hold_routed.timing.txt
 }
 
+# The sign-off times each port from the mean clock arrival of the corner that it judges, and
+# at FF the ingest ports can come out well under this session's figure. Where a configuration
+# sets eco_port_hold_margin (ps), the core clock's input ports take it as a lower minimum input
+# delay for this repair alone.
+if {[info exists eco_port_hold_margin]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_port_hold_margin}] \
+    [get_ports {ing_tvalid ing_tdata[*] ing_tuser[*] ing_tlast rpt_tready}]
+}
+
+# Where a configuration sets eco_sram_hold_uncertainty (ps), the SRAMs' clock pins take it as
+# their hold uncertainty for this repair alone, so that their input pins are held further clear.
+if {[info exists eco_sram_hold_uncertainty]} {
+  set sram_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend sram_clock_pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
+}
+
 set before [cell_snapshot]
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_scope_options $eco_hold_scope]

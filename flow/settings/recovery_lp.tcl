@@ -52,6 +52,14 @@ set route_hold_scope missed
 # The routed hold ECOs likewise take only the ends under their margin: with 41 ends under 2 ps
 # after routing, padding every end near it added 978 buffers in run L3 (826 at SRAM write pins).
 set eco_hold_scope missed
+# That padding had also covered five ingest ports that the sign-off reads 12 ps under this
+# flow's FF figure (run L3d: -12.3 ps at ing_tuser[0], where the flow saw them above 2 ps), so
+# the first routed hold ECO holds the core clock's input ports to 20 ps more.
+set eco_port_hold_margin 20
+# The sign-off read five SRAM write pins up to 5 ps under this flow's FF figure too (run L3e:
+# -3.0 ps at a coherent buffer bank), so those pins are held to the SDC's 8 ps hold uncertainty
+# plus 6 ps in the same repair.
+set eco_sram_hold_uncertainty 14
 
 # ECO on the routed database
 # As in the 1.6 GHz grade: the flow reads setup about 5 ps worse than the sign-off, and a larger
