@@ -111,11 +111,11 @@ lp-equivalence-selftest: $(LP_SRC)/stages/hints.lec
 	FLOW_VTS="$(LP_VTS)" $(call equivalence_check,$(LP_BUILD)/final.v,$(LP_SRC)/stages,build/equivalence-lp/selftest,swap,,$(LP_RTL))
 
 # The own checks: the release's RTL for the reset simulation and the synchronizers, release 1.2's
-# LEF as the reference of the views, the known miss of release 1.2's outline (tests/misses: the
-# netlist starts at about 61% of the core), and the hold-buffer bar of the specification, with
+# LEF as the reference of the views, no listed miss (tests/misses_lp: the netlist starts at 61.06%
+# of release 1.2's core, inside the bar that release 1.2's netlist missed), and the hold-buffer bar of the specification, with
 # release 1.2's layout as the bad input of its self-test. RVT is among the cell libraries.
 LP_CHECK_VARS = BUILD=$(LP_BUILD) SIGNOFF_OUT=build/signoff/prach_lp CHECKS=build/checks-lp \
-	REPORTS=$(LP_REPORTS) RESET_DESIGN=design_lp.json RESET_NETLIST=$(LP_BUILD)/final.v CHECK_RTL=$(LP_SRC)/src/rtl UNSCANNED=spare_ \
+	REPORTS=$(LP_REPORTS) RESET_DESIGN=design_lp.json RESET_NETLIST=$(LP_BUILD)/final.v CHECK_MISSES=tests/misses_lp CHECK_RTL=$(LP_SRC)/src/rtl UNSCANNED=spare_ \
 	UNCLOCKED=spare_ REFERENCE_LEF=$(METAL)/views/prach.lef HOLD_BUFFERS_MAX=3000 \
 	HOLD_BUFFERS_BAD_DEF=$(METAL)/final.def
 

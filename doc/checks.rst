@@ -88,7 +88,7 @@ Checks
      - Hold buffers (cells named ``hold<N>``) by the cause of their chain's sinks: SRAM pins,
        ports, scan, others, with their threshold voltages (``scripts/hold_buffers.py``, the count
        of run H1)
-     - Only where a configuration bars them (``HOLD_BUFFERS_MAX``): release 1.5, at most 3,000
+     - Only where a configuration bars them (``HOLD_BUFFERS_MAX``): release 1.5.1, at most 3,000
        (specification, Power and area recovery at 1.5 GHz)
 
 Floorplan items
@@ -292,12 +292,8 @@ of the flow's output under ``build/checks/selftest``, so they follow the current
      - ``ingest pins inside the span``
 
 The hold-buffer bar has no edit: its bad input is release 1.2's routed layout (8,558 hold
-buffers), which it must fail with ``hold buffers``, both in release 1.5's ``checks-selftest``
+buffers), which it must fail with ``hold buffers``, both in release 1.5.1's ``checks-selftest``
 (``HOLD_BUFFERS_BAD_DEF``) and in CI (``make lp-hold-buffers-selftest``).
-
-The request runs of the reset simulation have no case in ``checks-selftest``. They were seen to
-fail on a register port without the clear (see above), and ``reset_report_valid.sed`` covers
-only ``four_state``.
 
 The derivative's bump sources have a check of their own, ``make derivative-power-sources-check``,
 which writes both alignments again from the derivative's grid and fails while a committed file
@@ -312,14 +308,16 @@ ships RVT cell models only, so the scan shift and reset simulations of a netlist
 renamed to the LVT and SLVT cells, made under ``build/checks``. The SRAMs are simulated with
 their models in ``rtl/models``.
 
-Release 1.5
------------
+Release 1.5.1
+-------------
 
-``make lp-checks`` runs them on release 1.5's layout in ``build/lp``, with release 1.2's RTL for
-the reset simulation and the synchronizers (as for release 1.2), release 1.2's LEF as the
-reference of the views, the hold-buffer bar, and RVT among the cell libraries (``FLOW_VTS``), so
-that every script that reads the LEFs knows the RVT cells. Its netlist and outline are release
-1.2's, so its starting utilization is release 1.2's 60.85%, the listed miss of ``tests/misses``.
+``make lp-checks`` runs them on release 1.5.1's layout in ``build/lp``, with its own RTL
+(``design_lp.json``, ``build/rel151/src/rtl``) for the reset simulation and the synchronizers,
+its routed netlist in the reset simulation too, release 1.2's LEF as the reference of the views,
+the hold-buffer bar, and RVT among the cell libraries (``FLOW_VTS``), so that every script that
+reads the LEFs knows the RVT cells. Its outline is release 1.2's, and its netlist starts at
+61.06% of the core, inside the bar that release 1.2's missed, so it has no listed miss
+(``tests/misses_lp``).
 The loop check reads the sign-off's netlist and parasitics once a whole sign-off of
 ``prach_lp`` has run into ``build/signoff/prach_lp``, so it must follow the sign-off of the same
 layout, as in ``make signoff-lp``.
@@ -345,7 +343,7 @@ its patched copy: the reset simulation takes its sources from ``design_1v2.json`
 (``RESET_DESIGN``) and the floorplan check its synchronizers from ``build/rel12/src/rtl``
 (``CHECK_RTL``), so both still judge release 1.2 once the tree's RTL moves on. Release 1.2's
 register port does not clear its request when ``reg_rst_n`` falls, so its reset simulation fails
-the six request runs. A spare flop is left out of the chain count and the clock check only while
+the six request runs, which ``tests/misses_1v2`` lists. A spare flop is left out of the chain count and the clock check only while
 its clock pin is still on its cluster's tie net, so the flop that release 1.2 takes
 (``spare_r3c8_flop1``) is judged like any other scan flop and sink. Before that, both checks
 left out every flop named ``spare_``. On a copy
