@@ -1151,7 +1151,7 @@ stay at or below 32% of the cells, and our cell check measures it at every place
 excision loop is the path most likely to need SLVT. The flow does not force it there, and the
 loop has come out as a mix of LVT and SLVT cells with positive slack so far (+46.8 ps after the
 clock tree in run R5). Every multiplier is split into registered partial products so that it
-closes in LVT. RVT is not used, except in release 1.5, whose layout moves cells with slack to RVT
+closes in LVT. RVT is not used, except in release 1.5.1, whose layout moves cells with slack to RVT
 (Power and area recovery at 1.5 GHz). Cells without a scan twin (``DFFHQx4``, ``DFFLQx4``) and the
 fractional drive sizes (``xp`` and ``x1p``) are barred from synthesis, from repair and from the
 clock tree.
@@ -1492,11 +1492,12 @@ cycles and 176,511 ns, 1% above the 64 rounds.
 Power and area recovery at 1.5 GHz
 ----------------------------------
 
-Release 1.5, under the sign-off configuration ``prach_lp``, is the 1.5 GHz block again, laid out
-afresh to recover the area and power that release 1.2's layout spends on hold buffers and fast
-cells. Its netlist is release 1.2's own (``build/rel12/synth.v``, the synthesis of the patched
-copy that ``design_1v2.json`` reads, held to its checksum), so its function, register map and
-report format are release 1.2's, and no RTL changes. Everything that the 1.5 GHz limits hold
+Release 1.5.1, under the sign-off configuration ``prach_lp``, is the 1.5 GHz block again, laid
+out afresh to recover the area and power that release 1.2's layout spends on hold buffers and
+fast cells. Its netlist is the synthesis of the tree's RTL with release 1.2's report output and
+SDF stages (``eco/release-1.5.1.rtl.patch``, synthesized in ``build/rel151`` from the copy that
+``design_lp.json`` reads), so its function, register map and report format are the tree's.
+Release 1.5 laid out release 1.2's own netlist the same way. Everything that the 1.5 GHz limits hold
 stays: the 667 ps core clock, modes, corners, OCV, uncertainty, port budgets, the SLVT cap, the
 drop limit, 16 scan chains and clock gating. It keeps release 1.2's outline, floorplan settings,
 pins (taken from release 1.0's layout, as releases 1.1 and 1.2 keep them), M7 bands, M8
@@ -1504,8 +1505,8 @@ obstructions and M9 power pins, so that its LEF equals release 1.2's and it drop
 1.2's place in the chip, with the 1.6 GHz grade's M7 pairs and release 1.1's spare clusters. The
 limits add three goals: exactly two lanes, cell area at most 14,250 um2 and workload power at most
 156.5 mW at SS. The project's own bar on hold buffers is 3,000, counted by cause with the count of
-run H1 (``scripts/hold_buffers.py``). The tree's RTL is not used: release 1.3's register copies
-add about 3,600 cells that 667 ps does not need (run G1).
+run H1 (``scripts/hold_buffers.py``). The 1.6 GHz grade's register copies in the report output
+and SDF stages are left out, since they add about 3,600 cells that 667 ps does not need (run G1).
 
 What changes follows from release 1.2's layout read by cause (run L0): 8,558 hold buffers of
 which the hops need 2,699 at 0 ps, 3,564 on hops that need none, memory hops clocked 14 ps late
@@ -1514,9 +1515,9 @@ after CRPR, and no RVT cell.
 Libraries
 ~~~~~~~~~
 
-RVT joins LVT and SLVT in every layout stage and check of release 1.5 (the make variable
-``FLOW_VTS``, which ``flow/settings/common.tcl`` turns into the LEF and Liberty lists); the
-netlist keeps release 1.2's LVT and SLVT. The flavours of a cell share its size and pin shapes,
+RVT joins LVT and SLVT in every layout stage and check of release 1.5.1 (the make variable
+``FLOW_VTS``, which ``flow/settings/common.tcl`` turns into the LEF and Liberty lists); synthesis
+gives the netlist LVT and SLVT only. The flavours of a cell share its size and pin shapes,
 so RVT saves leakage and internal power, not area. The repairs of the placement and the tree may
 choose RVT wherever a path has slack, and the fillers of all three flavours fill the rows.
 
@@ -1530,9 +1531,12 @@ arrive later than the earliest register that writes the memory (``sram_clock_lea
 estimated wires). A move that would bring the memory more than 25 ps ahead of the mean register
 arrival goes back, since the skew over every sink must stay within the sign-off's port-register
 window of 30 ps either side of the mean, and the block's rule that feeds an early SRAM buffer one
-leaf later stays on. A tree level is 35 to 50 ps here, so in run L1 two of the eight late buffers
-moved and six stayed, 1 to 21 ps after their earliest writer (``cts.sram_clocks.txt``); the skew
-over every sink is 42.2 ps. A memory's clock-to-output is about 218 ps, so the read paths lose
+leaf later stays on. A tree level is 35 to 50 ps, more than the window between the earliest
+writer and the early limit, so an SRAM buffer that is still late after the levels is fed from the
+level above through one step buffer, the slowest of BUFx2, BUFx3, BUFx4 and BUFx5 that lands
+it inside the window, and stays where it was if none does (``sram_clock_step_cells``). In run L3
+one of the ten buffers moved a level, and nine went through a BUFx2 or BUFx4 step, landing at 226
+to 242 ps against earliest writers at 240 to 249 ps (``cts.sram_clocks.txt``). A memory's clock-to-output is about 218 ps, so the read paths lose
 nothing; the write paths are a register and one gate, and setup at SS stays met through every
 later stage.
 
@@ -1598,6 +1602,17 @@ sign-off's own parasitics, over the ends within 20 ps of a hold miss:
   routes, from the two earlier layouts (2 - 2.13, 2 - 3.10, rounded to whole ps). A negative
   margin repairs only ends that miss by more. What the estimates leave short, the routed repair
   at FF takes.
+* Once any end lies under its margin, the router's hold repair pads every end near the margin
+  as well. On release 1.5.1's netlist that added 622 buffers for 20 ends under -1 ps on the
+  global routes, and 978 for 41 ends under 2 ps after routing (run L3). The global route's repair
+  and the routed hold ECOs therefore take only the ends under their margins
+  (``route_hold_scope`` and ``eco_hold_scope`` set to ``missed``).
+* The sign-off times the ports from the mean clock arrival of each corner, and at FF it read the
+  ingest ports up to 14 ps under the flow's figure, and five SRAM write pins up to 5 ps under it
+  (run L3). The first routed hold ECO, at FF alone, therefore lowers the core clock's minimum
+  input delays by 20 ps (``eco_port_hold_margin``) and gives the SRAMs' clock pins 14 ps of hold
+  uncertainty, the constraints' 8 ps and 6 (``eco_sram_hold_uncertainty``), for its repair
+  alone.
 
 Repairs and the last stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1619,7 +1634,8 @@ from, so their hops from the ports ask for hold buffers. Clocking them earlier m
 their hops into the skid buffer (review row LP-3), so they and their first downstream stage would
 move together or not at all, and the change would stay only if the buffers on both hops fell at FF
 in both modes. In release 1.5 the pin registers feed 290 registers, and moving both stages 30 ps
-earlier would take 237 ends beyond them under the hold margin (run L2), so they stay as they are.
+earlier would take 237 ends beyond them under the hold margin (run L2), so they stay as they
+are, and release 1.5.1 holds the ports by the margin above instead.
 
 Unit interfaces
 ---------------
