@@ -8,6 +8,80 @@ north-south bands, and power enters through M9 straps. The outline, macro placem
 clock structure are described in the specification (Floorplan, Power grid, and Clock tree, clock
 gating and scan), and what the ports and registers do in the interface specification.
 
+Releases 1.5.1, 1.4.1 and 1.3.1: the two RTL mends
+--------------------------------------------------
+
+Releases 1.5.1 (``prach_lp``), 1.4.1 (``prach_1lane``) and 1.3.1 (``prach_1g6``) replace releases
+1.5, 1.4 and 1.3 one for one. Each carries two mends of the RTL that releases 1.2 to 1.5 share,
+in a new layout of its own at its release's limits. Release 1.2 is withdrawn, and release 1.5.1
+takes its place in the chip, as release 1.5 did. The sections below on releases 1.5, 1.4 and 1.3
+hold for the new releases in everything but the netlist, the two mends and the figures of the
+tables here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.5.1, 1.4.1 and 1.3.1 against 1.5, 1.4 and 1.3
+   * - Configuration writes
+     - Taken for an occasion when the port accepts its first beat, also while that beat waits
+       for a half. Earlier releases took them when the fill started, so a write made for the next
+       occasion while the first beat waited behind two busy halves applied to the waiting one
+       (interface specification, When requests meet)
+   * - Register port at power-up
+     - The port drops its request to the core as soon as ``reg_rst_n`` falls. Earlier releases
+       dropped it two ``reg_clk`` edges after the reset synchronizer, so a port that powered up
+       holding a request could hand it to the core at the end of an overlapping core reset
+       (interface specification, Resets)
+   * - Ports, registers, reports
+     - Unchanged. ``CAPABILITY.version`` still reads 3, so software cannot tell a mended
+       release from its predecessor by the block alone
+   * - LEF
+     - Releases 1.5.1 and 1.3.1: equal to release 1.2's, as before (own views check; the
+       sign-off's ``frozen`` check holds pins, order, outline, ports, V8, M9 and V9). Release
+       1.4.1: the derivative's outline, pins and bands from the same settings as release 1.4;
+       it was not compared with release 1.4's LEF
+   * - Liberty, netlist, GDS, chain order
+     - New in each release, written from its own layout; the scan chains keep their pins and
+       must be described from the release's own DEF
+
+The two mends add 81 registers of configuration copy and give one register an asynchronous clear
+from the register reset synchronizer (``u_reg_port.core_request``, no longer a scan flop). The
+figures below are the closing runs' (S15, S16 and S14c, with S14's drop and own checks), on the
+layouts of commit ``f98adfe``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1
+     - Release 1.4.1
+     - Release 1.3.1
+   * - Sign-off
+     - ``SIGNOFF PASS prach_lp``
+     - ``SIGNOFF PASS prach_1lane``
+     - ``SIGNOFF OPEN prach_1g6`` (``rtl``, a fault of the tool; own proof passes)
+   * - Setup, func SS / FF
+     - +16.6 / +138.0 ps
+     - +22.8 / +145.3 ps
+     - +13.7 / +108.9 ps
+   * - Hold, func SS / FF
+     - +13.0 / +0.6 ps
+     - +27.6 / +9.7 ps
+     - +26.0 / +9.7 ps
+   * - Power on the workload at SS, an estimate
+     - 151.05 mW
+     - 96.60 mW
+     - 169.72 mW
+   * - Cell area
+     - 14,074.56 um2
+     - 9,093.25 um2
+     - 14,618.13 um2
+   * - Static drop at SS, stated; shifted by half a pitch
+     - VDD 1.99%, VSS 2.72%; VDD 2.60%, VSS 2.48%
+     - VDD 1.60%, VSS 2.18%; VDD 2.56%, VSS 1.58%
+     - VDD 2.14%, VSS 2.59%; VDD 2.81%, VSS 2.32%
+
 Release 1.5, the 1.5 GHz recovery
 ---------------------------------
 
@@ -492,7 +566,9 @@ synchronizer stages, the two stages of the reset tree, the clock gates and the o
 reset of one domain alone clears that domain and does not disturb the other. While the core is
 in reset ``ing_tready`` and ``rpt_tvalid`` are low, register requests wait and are performed
 once the core reset has ended, and every occasion in progress is lost. While the register port
-is in reset ``reg_ack`` is low. The register port is a four-phase request and acknowledge
+is in reset ``reg_ack`` is low. From releases 1.3.1, 1.4.1 and 1.5.1 on, the port withdraws its
+request to the core as soon as ``reg_rst_n`` falls, so a core reset that overlaps the register
+reset ends with no request standing, whatever state the port powered up in. The register port is a four-phase request and acknowledge
 handshake on ``reg_clk``. The full rules, the register map and the outcome of every case where
 requests meet are in the interface specification (Register port, When requests meet and
 Resets).

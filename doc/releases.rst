@@ -5,6 +5,87 @@ The history of the block's releases, with each release's figures, what it added 
 points. The README gives the current targets and results; the run records under ``runs/`` give
 the details.
 
+Releases 1.5.1, 1.4.1 and 1.3.1: the two RTL mends
+--------------------------------------------------
+
+Releases 1.5.1 (``prach_lp``), 1.4.1 (``prach_1lane``) and 1.3.1 (``prach_1g6``) replace releases
+1.5, 1.4 and 1.3. Each carries two mends of the RTL that releases 1.2 to 1.5 share (run F1): the
+configuration copy of an occasion is taken when the port accepts its first beat, so a write made
+while that beat waits for a half no longer reaches it, and the register port drops its request
+to the core as soon as ``reg_rst_n`` falls, so a port that powers up holding a request cannot hand
+it to the core at the end of an overlapping core reset. Each is a new layout of its own
+netlist at its release's limits. Release 1.5.1 is synthesized from the tree's RTL with release
+1.2's report output and SDF stages (``eco/release-1.5.1.rtl.patch``), and its flow holds the SRAM
+clocks within the skew window by step buffers and repairs hold only at the ends under the margins,
+with margins of its own for the ports and the SRAM pins (run L3).
+
+Release 1.2 is withdrawn: its RTL has neither mend, and release 1.5.1 takes its place in the
+chip with the same LEF. Its layout is still rebuilt to its checksums, as the frozen start and the
+reference LEF of releases 1.3.1 and 1.5.1, and CI still judges it. The closing runs ran in the
+project folder on the layouts of commit ``f98adfe`` (release 1.5.1 L3f, release 1.3.1 G7,
+release 1.4.1 D5), with the records that they compare against written first for the checks whose
+figures the new layouts moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1 (S15)
+     - Release 1.4.1 (S16)
+     - Release 1.3.1 (S14)
+   * - Sign-off
+     - ``SIGNOFF PASS prach_lp``, 31 passed, ``record`` compared
+     - ``SIGNOFF PASS prach_1lane``, 30 passed, ``record`` compared
+     - ``SIGNOFF OPEN prach_1g6``, 29 passed, ``record`` compared, ``rtl`` open (tool)
+   * - Setup, func SS / FF
+     - +16.6 / +138.0 ps
+     - +22.8 / +145.3 ps
+     - +13.7 / +108.9 ps
+   * - Hold, func SS / FF
+     - +13.0 / +0.6 ps (shift FF +0.4)
+     - +27.6 / +9.7 ps
+     - +26.0 / +9.7 ps
+   * - Excision loop, setup and hold at SS and FF (own)
+     - +28.5 / +302.7, +39.9 / +14.9 ps
+     - +37.5 / +305.3, +31.4 / +12.6 ps
+     - +33.9 / +280.9, +28.5 / +11.0 ps
+   * - Cell area, placed cells
+     - 14,074.56 um2 (goal at most 14,250), 88,992
+     - 9,093.25 um2, 56,680
+     - 14,618.13 um2, 93,326
+   * - Power on the workload at SS, an estimate
+     - 151.05 mW (goal at most 156.5)
+     - 96.60 mW
+     - 169.72 mW
+   * - Hold buffers (SRAM pins, ports, scan, others)
+     - 1,894 (525, 10, 111, 1,248), at most 3,000 (own)
+     - 3,416 (363, 4, 567, 2,482)
+     - 4,962 (386, 5, 837, 3,734)
+   * - Static drop at SS, stated; shifted bumps
+     - VDD 1.99%, VSS 2.72%; VDD 2.60%, VSS 2.48%
+     - VDD 1.60%, VSS 2.18%; VDD 2.56%, VSS 1.58%
+     - VDD 2.14%, VSS 2.59%; VDD 2.81%, VSS 2.32%
+   * - Own checks
+     - all pass, the reset simulation on RTL and routed netlist included; skew over every sink 48.9 ps
+     - all pass, the reset simulation on RTL and routed netlist included; skew over every sink 25.8 ps
+     - all pass, the reset simulation on RTL and routed netlist included
+
+Weak points and what was not done for these releases:
+
+* Release 1.3.1's ``rtl`` check stays open as a fault of the tool (``signoff/pending``): it pairs
+  no netlist register with the one that it names ``middle[32]`` in lane 0's second twiddle
+  multiplier, while lane 1's pairs, and the own equivalence proof of the routed netlist passes.
+* Release 1.5.1's hold at FF is +0.6 ps in function mode and +0.4 ps on a scan input, the thinnest
+  of the releases. Its port and SRAM hold margins are set from one layout's readings (run L3).
+* Release 1.3.1's setup at SS is +13.7 ps, 15.7 ps under release 1.3's, on the ``rpt_tready``
+  paths into the output stage, which carry two hold buffers; the layout was taken as it came.
+* ``CAPABILITY.version`` still reads 3, so software cannot tell a mended release from its
+  predecessor by the block alone.
+* The configuration copy rests on a reading of the ingest pipeline (five beats at most), not on
+  a proof, and the held-start bench runs one seed with one placement of the writes.
+* A core reset that ends before the register reset begins still meets the register port as it
+  powered up; only overlapping resets are covered.
+
 Release 1.5, the 1.5 GHz recovery
 ---------------------------------
 

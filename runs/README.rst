@@ -798,6 +798,83 @@ each lane count have a page of their own (Cells for each lane count).
      - 68.1% of the core
      - 93,422 (82,319 synthesized)
      - SIGNOFF PASS prach_1g6, record equal to S8, final DEF S8's, every own check passes (runs/S13.rst)
+   * - F1
+     - 2026-12-26
+     - Unit bench and reset simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - The two RTL faults: held_start_tb and six reset runs fail on 54249fe and pass on the mended RTL, its netlist included (runs/F1.rst)
+   * - L3a
+     - 2026-12-26
+     - Release 1.5.1 to the GDS
+     - +11.1, flow
+     - 0
+     - +7.6, flow
+     -
+     - 0
+     - 14,195.92 um2 of cells
+     - 90,455 (79,410 synthesized)
+     - 3,368 hold buffers, over the 3,000 bar: the global route's repair padded 622 buffers for 20 ends (runs/L3.rst)
+   * - L3b to L3e
+     - 2026-12-26
+     - Release 1.5.1 to the GDS, four times
+     - +10.7 to +11.5, flow
+     - 0
+     - +1.9 to +7.8, flow
+     -
+     - 0
+     - 14,053.92 to 14,182.36 um2 of cells
+     - 88,743 to 90,327
+     - Hold repair on missed ends, SRAM clock steps, port margin; sign-off hold -12.3 and -3.0 ps on L3d, L3c and L3e (runs/L3.rst)
+   * - L3f
+     - 2026-12-26
+     - Release 1.5.1 to the GDS
+     - +16.6
+     - 0
+     - +0.4
+     -
+     - 0
+     - 14,074.56 um2 of cells
+     - 88,992 (79,394 synthesized)
+     - SRAM clock pins at 14 ps of hold uncertainty in the first routed hold ECO; 1,894 hold buffers (runs/L3.rst)
+   * - S14, S14b, S14c
+     - 2026-12-26
+     - Sign-off of release 1.3.1 (layout G7) in the project folder
+     - +13.7
+     - 0
+     - +9.7
+     -
+     - 0
+     - 14,618.13 um2 of cells
+     - 93,326 (81,154 synthesized)
+     - S14c: SIGNOFF OPEN prach_1g6, record compared, rtl open as a fault of the tool; every own check passes (runs/S14.rst)
+   * - S15
+     - 2026-12-26
+     - Sign-off of release 1.5.1 (layout L3f) in the project folder
+     - +16.6
+     - 0
+     - +0.4
+     -
+     - 0
+     - 14,074.56 um2 of cells
+     - 88,992 (79,394 synthesized)
+     - SIGNOFF PASS prach_lp, 31 passed, record compared; 151.05 mW (runs/S15.rst)
+   * - S16
+     - 2026-12-26
+     - Sign-off of release 1.4.1 (layout D5) in the project folder
+     - +22.8
+     - 0
+     - +9.7
+     -
+     - 0
+     - 9,093.25 um2 of cells
+     - 56,680 (48,249 synthesized)
+     - SIGNOFF PASS prach_1lane, 30 passed, record compared; every own check passes (runs/S16.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
