@@ -76,6 +76,18 @@ On the mended RTL and its synthesized netlist all ten runs passed at 666 and 625
 core reset alone, 3 accesses made and 3 performed``. The four earlier runs pass on both trees.
 The closing runs of the three releases run all ten on their routed netlists (runs S14 to S16).
 
+Mutants
+-------
+
+The sign-off's ``mutants`` check (top-level testbench) passed in every closing run, but left
+two new survivors in the sequencer: ``start_accepted`` inverted as the copy's load condition
+(mutant 104 or 105) and the snapshot's load condition ``fill_start & (fill_half == h)``
+inverted (95 or 96). Each was applied by hand to a copy of ``rtl/`` and ``held_start_tb`` failed
+on it (first errors ``occasion 12: summary 80018b0c0000234b, expected 80008b0c000022c0`` and
+``occasion 10: summary 80008b0b000022c0, expected 80018b0a000022c0``). The other survivors,
+``capture_pending`` stuck at 1 in the buffer reader and ``beat_tone == 8'd0`` stuck at 1 in the
+combiner's ``pass_hold`` load, are the ones listed for the earlier releases.
+
 What was not tested
 -------------------
 
