@@ -66,4 +66,10 @@ Figures
      - 78,670
      - 79,394
 
-The drop with the shifted bump array, the own checks and the hold-buffer bar follow below.
+After it, the drop with the shifted bump array passed (VDD 2.60%, VSS 2.48%;
+``runs/signoff/S15_shifted.txt``), ``make lp-checks`` passed every own check with no listed miss
+(skew over every sink 48.9 ps, excision loop setup +28.5 / +302.7 ps and hold +39.9 / +14.9 ps at
+SS / FF, starting utilization 61.06%, views against release 1.2's LEF, the reset simulation's ten
+runs on the RTL and on the routed netlist), and ``make lp-hold-buffers`` passed (1,894 of at most
+3,000). The final DEF (SHA-256 ``8d84af09...``) was rebuilt byte for byte in a fresh clone by the
+CI run of ``e408919``, as were the grade's (``8d6303ad...``) and release 1.2's (``cbcf6c41...``).

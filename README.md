@@ -65,7 +65,13 @@ the reset simulation, on the RTL and on each release's routed netlist, fail on t
 pass on the mended one. CI now takes release 1.5.1 to the GDS and runs the sign-off's layout,
 timing and `frozen` checks and the own equivalence proof on it, as on release 1.2 and the grade.
 Release 1.2's layout is still rebuilt to its checksums as the frozen start and reference LEF of
-releases 1.3.1 and 1.5.1. No CI run of this commit was made in this session.
+releases 1.3.1 and 1.5.1. `.ci/run` in a fresh clone of `e408919` with an empty `HOME` passed
+every step that it reached in this session (1 h 52 min): bench, coverage and mutants of the three
+configurations, the unit benches with `held_start_tb`, the layouts (each final DEF equal to the
+signed-off one), the early checks, the layout, timing and `frozen` checks on release 1.2, the
+grade and release 1.5.1, and the equivalence proofs of the grade (with its self-test) and of
+release 1.2. Its last steps (the remaining proofs and self-tests, and the own checks) were not
+seen to finish.
 
 The weak points of each release are listed in `doc/releases.rst`; for the new releases the main
 ones are release 1.3.1's open `rtl` item, release 1.5.1's thin hold at FF (+0.4 ps), and power,
