@@ -207,7 +207,9 @@ checks-selftest: $(PLACED_DEF) $(FLOORPLAN_DEF) $(CTS_DEF) $(SCAN_DEF) $(ROUTED_
 	  --simulate "four_state=$(call check_simulate,$(SELFTEST)/reset/files.f,reset_tb,1)"
 	cp rtl/report_output.sv $(SELFTEST)/rtl/
 	scripts/apply_case.sh tests/cases/reset_port_unclear.sed rtl/prach.sv $(SELFTEST)/rtl/prach.sv
-	$(EXPECT_FAILURE) 'FAIL  reset request_together' python3 scripts/reset_sim.py --out $(SELFTEST)/reset_request \
+	@# without the configuration's listed misses: release 1.2 lists this run as a miss, which would
+	@# print MISS where the bad input must fail
+	env -u CHECK_MISSES $(EXPECT_FAILURE) 'FAIL  reset request_together' python3 scripts/reset_sim.py --out $(SELFTEST)/reset_request \
 	  --rtl $(SELFTEST)/rtl $(RESET_TESTBENCHES) \
 	  --simulate "request_together=$(call check_simulate,$(SELFTEST)/reset_request/files.f,reset_request_tb,1) +order=together"
 	$(call port_timing,SS,$(VIEWS)/prach_undriven_SS.sdc,$(SELFTEST)/views/good/port_timing_SS.txt)
