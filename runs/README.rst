@@ -875,6 +875,17 @@ each lane count have a page of their own (Cells for each lane count).
      - 9,093.25 um2 of cells
      - 56,680 (48,249 synthesized)
      - SIGNOFF PASS prach_1lane, 30 passed, record compared; every own check passes (runs/S16.rst)
+   * - S17
+     - 2026-12-26
+     - Release 1.3.1's ``rtl`` check alone, run again on layout G7
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - OPEN rtl, as in S14: lane 0's ``middle[3][32]`` still unpaired; the item stays pending as a fault of the tool (runs/S17.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
