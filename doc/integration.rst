@@ -568,7 +568,9 @@ in reset ``ing_tready`` and ``rpt_tvalid`` are low, register requests wait and a
 once the core reset has ended, and every occasion in progress is lost. While the register port
 is in reset ``reg_ack`` is low. From releases 1.3.1, 1.4.1 and 1.5.1 on, the port withdraws its
 request to the core as soon as ``reg_rst_n`` falls, so a core reset that overlaps the register
-reset ends with no request standing, whatever state the port powered up in. The register port is a four-phase request and acknowledge
+reset ends with no request standing, whatever state the port powered up in. At power-up,
+``reg_rst_n`` must therefore fall before ``core_rst_n`` rises: a core reset that ends before the
+port's first reset begins can meet a request that the port powered up holding. The register port is a four-phase request and acknowledge
 handshake on ``reg_clk``. The full rules, the register map and the outcome of every case where
 requests meet are in the interface specification (Register port, When requests meet and
 Resets).

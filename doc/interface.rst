@@ -316,7 +316,8 @@ The register port withdraws its request to the core as soon as ``reg_rst_n`` fal
 the port, ``reg_ack`` included, is cleared at the third rising edge of ``reg_clk`` after that. A
 core reset that overlaps a register reset therefore ends with no request from the port, whatever
 state the port powered up in, and a request that stands across a core reset alone is performed
-once after it.
+once after it. At power-up ``reg_rst_n`` must fall before ``core_rst_n`` rises: a core reset that
+ends before the port's first reset begins can meet a request that the port powered up holding.
 
 A core reset reaches the report stream at the third rising edge of ``core_clk`` after
 ``core_rst_n`` falls, since the synchronizer asserts at once and the reset then passes two reset

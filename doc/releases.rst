@@ -84,7 +84,11 @@ Weak points and what was not done for these releases:
 * The configuration copy rests on a reading of the ingest pipeline (five beats at most), not on
   a proof, and the held-start bench runs one seed with one placement of the writes.
 * A core reset that ends before the register reset begins still meets the register port as it
-  powered up; only overlapping resets are covered.
+  powered up. The mend serves resets that overlap and a register reset that comes first; the
+  reset simulation runs three overlapping orders, the last with ``reg_rst_n`` falling 20 ps
+  before ``core_rst_n`` rises. The interface
+  specification (Resets) and the integration notes therefore ask that ``reg_rst_n`` fall before
+  ``core_rst_n`` rises at power-up.
 
 Release 1.5, the 1.5 GHz recovery
 ---------------------------------
