@@ -16,8 +16,9 @@ bench:
 	scripts/run_bench.sh
 
 # the unit testbenches in Verilator: the control units, the front end, the model, the lane, the
-# power stage's Booth coders and squarer, and the report path under a core reset
-UNIT_BENCHES := control front model lane booth report_reset held_start
+# power stage's Booth coders and squarer, the report path under a core reset, and configuration
+# writes at a held first beat and across a first beat's acceptance
+UNIT_BENCHES := control front model lane booth report_reset held_start write_window
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
