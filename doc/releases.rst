@@ -82,7 +82,10 @@ Weak points and what was not done for these releases:
 * ``CAPABILITY.version`` still reads 3, so software cannot tell a mended release from its
   predecessor by the block alone.
 * The configuration copy rests on a reading of the ingest pipeline (five beats at most), not on
-  a proof, and the held-start bench runs one seed with one placement of the writes.
+  a proof. The held-start bench runs one seed with one placement of the writes, and
+  ``write_window_tb`` sweeps one write over 84 placements around a first beat's acceptance, free
+  and held, at one seed and one pair of clock periods, writing only ``ROOT_CONFIG`` and
+  ``DETECTOR_THRESHOLD`` (``tests/unit/README.rst``).
 * A core reset that ends before the register reset begins still meets the register port as it
   powered up. The mend serves resets that overlap and a register reset that comes first; the
   reset simulation runs three overlapping orders, the last with ``reg_rst_n`` falling 20 ps
