@@ -40,7 +40,7 @@ which is the project's sign-off. The tool invocations live in ``tools/``.
    * - ``make bench``
      - The testbench in Verilator at release 1.2's period
    * - ``make unit``
-     - The unit testbenches in Verilator (``tests/unit/README.rst``): control units, front end, model, lane, the power stage's Booth coders and squarer, and the report path under a core reset
+     - The unit testbenches in Verilator (``tests/unit/README.rst``): control units, front end, model, lane, the power stage's Booth coders and squarer, the report path under a core reset, and configuration writes at a held first beat and across a first beat's acceptance
    * - ``make power-sources``
      - The chip's bump pads on the M9 straps, at both alignments, for the drop analysis
    * - ``make signoff``

@@ -58,20 +58,27 @@ closing run ran in the project folder on the layouts of commit `f98adfe` (the RT
   no netlist register with one that it names in lane 0's second twiddle multiplier, while the
   same register of lane 1 pairs; this stands in `signoff/pending` as a fault of the tool, and the
   own equivalence proof of the routed netlist against the RTL (`make grade-equivalence`) passes in
-  its place. Every other check, the shifted drop and every own check passed (run S14).
+  its place. Run again alone on the same layout, the check gave the same result item for item
+  (run S17). Every other check, the shifted drop and every own check passed (run S14).
 
 The two faults and their tests are in run F1: the unit bench `held_start_tb` and six new runs of
 the reset simulation, on the RTL and on each release's routed netlist, fail on the earlier RTL and
-pass on the mended one. CI now takes release 1.5.1 to the GDS and runs the sign-off's layout,
-timing and `frozen` checks and the own equivalence proof on it, as on release 1.2 and the grade.
-Release 1.2's layout is still rebuilt to its checksums as the frozen start and reference LEF of
-releases 1.3.1 and 1.5.1. `.ci/run` in a fresh clone of `e408919` with an empty `HOME` passed
-every step that it reached in this session (1 h 52 min): bench, coverage and mutants of the three
-configurations, the unit benches with `held_start_tb`, the layouts (each final DEF equal to the
-signed-off one), the early checks, the layout, timing and `frozen` checks on release 1.2, the
-grade and release 1.5.1, and the equivalence proofs of the grade (with its self-test) and of
-release 1.2. Its last steps (the remaining proofs and self-tests, and the own checks) were not
-seen to finish.
+pass on the mended one. The unit bench `write_window_tb` sweeps one configuration write over 84
+placements around a first beat's acceptance, with the beat taken at once and held, and passes at
+both lane counts (`tests/unit/README.rst`). CI takes release 1.5.1 to the GDS and runs the
+sign-off's layout, timing and `frozen` checks and the own equivalence proof on it, as on release
+1.2 and the grade. Release 1.2's layout is still rebuilt to its checksums as the frozen start and
+reference LEF of releases 1.3.1 and 1.5.1.
+
+`.ci/run` in a fresh clone of `bfc3622` with an empty `HOME` passed in 139 min 20 s: bench,
+coverage and mutants of the three configurations, the unit benches, the layouts (the final DEFs
+of releases 1.5.1, 1.3.1 and 1.2 byte for byte the signed-off ones), the early
+checks, the layout, timing and `frozen` checks of release 1.2, the grade and release 1.5.1, the
+three equivalence proofs with their self-tests, and the own checks with their self-tests. The CI
+run of `56d283d` had failed in release 1.2's own-check self-test, where the configuration's
+listed misses turned the bad input's failure of the register-port reset case into a miss; from
+`bfc3622` on that case runs without them. The later commits add `write_window_tb` to the unit
+benches (1 min 45 s) and change documents and run records only.
 
 The weak points of each release are listed in `doc/releases.rst`; for the new releases the main
 ones are release 1.3.1's open `rtl` item, release 1.5.1's thin hold at FF (+0.4 ps), and power,
