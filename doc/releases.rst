@@ -84,7 +84,7 @@ Weak points and what was not done for these releases:
 * The configuration copy rests on a reading of the ingest pipeline (five beats at most), not on
   a proof. The held-start bench runs one seed with one placement of the writes, and
   ``write_window_tb`` sweeps one write over 84 placements around a first beat's acceptance, free
-  and held, at one seed and one pair of clock periods, writing only ``ROOT_CONFIG`` and
+  and held, at one seed and two core periods (666 and 625 ps), writing only ``ROOT_CONFIG`` and
   ``DETECTOR_THRESHOLD`` (``tests/unit/README.rst``).
 * A core reset that ends before the register reset begins still meets the register port as it
   powered up. The mend serves resets that overlap and a register reset that comes first; the
