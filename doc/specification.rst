@@ -361,8 +361,9 @@ close it are on its own page (Speed grade 1.6 GHz). The budgets below are those 
 
 Each domain has an active-low reset. It asserts asynchronously in a three-stage ``reset_sync`` and
 deasserts on the domain's clock. The synchronizer output feeds a two-stage pipelined reset tree,
-and the registers behind it reset synchronously, so every flip-flop except the synchronizers maps
-to a scan flop. Datapath registers have no reset. Every clock gate in front of registers with a
+and the registers behind it reset synchronously, so every flip-flop except the synchronizers and
+the register port's request to the core, which the register reset synchronizer clears at once,
+maps to a scan flop. Datapath registers have no reset. Every clock gate in front of registers with a
 reset has its enable forced on while its part of the reset tree is active.
 
 Floorplan
@@ -872,8 +873,9 @@ Scan
 
 The RTL carries ``scan_en``, ``scan_in`` and ``scan_out`` with the outputs tied low, and the
 flow builds the chains. After the power grid every ``DFFHQN`` is replaced by the ``SDFH`` of its
-size and Vt (15,682 flops in run R2). Only the six stages of the two reset synchronizers, whose
-flops have an asynchronous set, and the clock gates stay outside the chains.
+size and Vt (15,682 flops in run R2). Only the six stages of the two reset synchronizers and the
+register port's request to the core (``u_reg_port.core_request``), whose flops have an
+asynchronous set or clear, and the clock gates stay outside the chains.
 
 After global placement the flops are cut into 16 slices of equal count from west to east, one
 chain to a slice. A chain climbs north through the west half of its slice and comes back south

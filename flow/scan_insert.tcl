@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# what stays unscanned: the reset synchronizers and the clock gates
+# what stays unscanned: flops with an asynchronous set or clear (the reset synchronizers and,
+# where the RTL has it, the register port's request to the core) and the clock gates
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
