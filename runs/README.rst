@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the flow at full size with ``LANES`` = 2, from 2026-12-23, except the D rows, which are runs of the one-lane derivative. Times are at SS
 in ps, with placement parasitics up to the clock tree and ideal clocks before it. From R9 on
-WNS, TNS and hold are taken after extraction at the finish stage. The S rows are runs of the sign-off on a copy of a layout. Every run
+WNS, TNS and hold are taken after extraction at the finish stage. The S rows are runs of the sign-off on a copy of a layout. The C rows are runs of the test command in a fresh clone. Every run
 here decided something and has a record of its own under its run id, and the cell counts for
 each lane count have a page of their own (Cells for each lane count).
 
@@ -886,6 +886,17 @@ each lane count have a page of their own (Cells for each lane count).
      -
      -
      - OPEN rtl, as in S14: lane 0's ``middle[3][32]`` still unpaired; the item stays pending as a fault of the tool (runs/S17.rst)
+   * - C1
+     - 2026-12-26
+     - The test command in fresh clones of 56d283d, bfc3622 and 8ebfecb
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 56d283d failed in release 1.2's own-check self-test; bfc3622 passed in 139 min 20 s and 8ebfecb in 144 min 2 s, final DEFs byte for byte the signed-off ones (runs/C1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.
