@@ -1,7 +1,7 @@
 C1: the test command in fresh clones
 ====================================
 
-The test command (``.ci/run``, which runs ``make ci``) was run three times on 2026-12-26, each in
+The test command (``.ci/run``, which runs ``make ci``) was run four times on 2026-12-26, each in
 a fresh clone of the repository with an empty ``HOME``.
 
 .. list-table::
@@ -27,5 +27,7 @@ a fresh clone of the repository with an empty ``HOME``.
      - As for ``bfc3622``, with ``write_window_tb`` added to ``make unit``; ``held_start_tb`` and
        ``write_window_tb`` passed at both lane counts, no self-test failed, and the three final
        DEFs had the same hashes.
-
-The commits after ``8ebfecb`` change documents and comments only.
+   * - ``0469a4c``
+     - passed, 121 min 36 s
+     - As for ``8ebfecb``, after the specification's scan and reset sentences, a comment of the
+       scan insertion script and this record changed; the three final DEFs had the same hashes.

@@ -888,7 +888,7 @@ each lane count have a page of their own (Cells for each lane count).
      - OPEN rtl, as in S14: lane 0's ``middle[3][32]`` still unpaired; the item stays pending as a fault of the tool (runs/S17.rst)
    * - C1
      - 2026-12-26
-     - The test command in fresh clones of 56d283d, bfc3622 and 8ebfecb
+     - The test command in fresh clones of 56d283d, bfc3622, 8ebfecb and 0469a4c
      -
      -
      -
@@ -896,7 +896,7 @@ each lane count have a page of their own (Cells for each lane count).
      -
      -
      -
-     - 56d283d failed in release 1.2's own-check self-test; bfc3622 passed in 139 min 20 s and 8ebfecb in 144 min 2 s, final DEFs byte for byte the signed-off ones (runs/C1.rst)
+     - 56d283d failed in release 1.2's own-check self-test; bfc3622 passed in 139 min 20 s, 8ebfecb in 144 min 2 s and 0469a4c in 121 min 36 s, final DEFs byte for byte the signed-off ones (runs/C1.rst)
 
 Overflow is in tracks after global routing and DRC is the router's fault count, unless the row
 says otherwise. A blank cell means the stage was not reached or the figure does not apply.

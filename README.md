@@ -70,12 +70,12 @@ sign-off's layout, timing and `frozen` checks and the own equivalence proof on i
 1.2 and the grade. Release 1.2's layout is still rebuilt to its checksums as the frozen start and
 reference LEF of releases 1.3.1 and 1.5.1.
 
-`.ci/run` in a fresh clone of `8ebfecb` with an empty `HOME` passed in 144 min 2 s (run C1): bench,
+`.ci/run` in a fresh clone of `0469a4c` with an empty `HOME` passed in 121 min 36 s (run C1): bench,
 coverage and mutants of the three configurations, the unit benches with `held_start_tb` and
 `write_window_tb`, the layouts (the final DEFs of releases 1.5.1, 1.3.1 and 1.2 byte for byte the
 signed-off ones), the early checks, the layout, timing and `frozen` checks of release 1.2, the
 grade and release 1.5.1, the three equivalence proofs with their self-tests, and the own checks
-with their self-tests. The commits after `8ebfecb` change documents and comments only.
+with their self-tests. The commits after `0469a4c` change documents only.
 
 The weak points of each release are listed in `doc/releases.rst`; for the new releases the main
 ones are release 1.3.1's open `rtl` item, release 1.5.1's thin hold at FF (+0.4 ps), and power,
